@@ -164,6 +164,12 @@ In functional operation you must hold ``test_mode`` and ``scan_en`` at 0. The
 scan chains are stitched in the layout. In the RTL, ``scan_out`` is driven low
 and ``scan_in`` is not read.
 
+In test mode, ``scan_en`` also selects the shift clocks, which are delayed
+copies of ``test_clk``. You must change ``scan_en`` only while ``test_clk`` is
+held low: hold ``test_clk`` low for at least 8 ns, change ``scan_en``, then
+keep ``test_clk`` low for at least another 4 ns before its next rising edge.
+Otherwise a delayed group can see an extra edge and shift one bit too many.
+
 Records and beats
 -----------------
 

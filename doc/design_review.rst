@@ -1,0 +1,215 @@
+Design review
+=============
+
+Before design work, the specification was reviewed by reviewers who had no part
+in it and had only the block's requirements and the specification. They
+reported only faults that they could show with a failing case. Their findings
+are R1 to R12. A second review of the specification found three more cases
+later, S1 to S3. Every fix below is in the specification or in *Quanzhou-CMP
+interface*. A later change to the architecture gets the same review.
+
+The bench runs named below are those of the self-checking testbench. The
+status column says how far each case is covered, and it will be updated with
+the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 28 18 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - A snapshot at 70, with ranges [f,m)@50 and [a,z)@100, fragments into
+       [a,f)@100, [f,m)@100, [f,m)@50 and [m,z)@100. Record g@40 is in stripe
+       0 and must be dropped. A checker that allows only non-overlapping
+       entries flags the list and drops nothing in the job, and one that
+       keeps one entry per fragment meets only the stripe 1 entry, so g@40
+       survives.
+     - A fragment may repeat with equal bounds, one entry for each stripe, in
+       descending sequence order. On entering a fragment the checker loads
+       its entries into a table with one slot per stripe (``SNAP_DEPTH`` + 1
+       slots) and tests the slot of the record's stripe. The stall is stated
+       in the interface.
+     - bench run ``tombstones``: stacked fragments over several stripes,
+       a fragment of ``SNAP_DEPTH`` + 1 entries, against the model
+     - test written, not yet run
+   * - R2
+     - high
+     - Job 1 loads 300 entries and job 2 loads 100. A key of job 2 inside job
+       1's old entry 100 meets a valid bit still in the SRAMs and is dropped.
+       After power-up without MBIST the stored bits are random. A terminator
+       entry cannot help, since a list of 512 leaves no free slot.
+     - A count register, set at ``tomb_last``, bounds the list. The cursor
+       treats every entry at or beyond the count as absent, and no valid bit
+       is stored.
+     - bench run ``tombstones`` (a long list, then a shorter one in the next
+       job), gate-level runs that start from random memory contents
+     - test written, not yet run. The gate-level runs come with the
+       netlists.
+   * - R3
+     - high
+     - At TT with D = 0.8 ns, ``scan_en`` reaches the roots about 4.1 ns
+       after the capture edge. ``test_clk`` is low, but the g1, g2 and g3
+       copies stay high until about 4.8, 5.6 and 6.4 ns, so each of those
+       groups sees a rising edge when its root switches and shifts one bit
+       too many.
+     - ``scan_en`` changes only while ``test_clk`` is held low for at least
+       one full period. The specification derives this from the delay lines
+       at SS, TT and FF. In ``capture`` the root selects are held by case
+       analysis, with the protocol as the reason.
+     - scan shift simulation on the final netlist: load, capture and unload
+       under the protocol, every group shifting exactly the chain length
+     - open: covered by the scan shift simulation and the whole sign-off run,
+       not yet run
+   * - R4
+     - high
+     - ``rst_n`` falls before edge e1 and the synchronized reset asserts
+       after e2. ``run<i>_ready``, loaded at e2, is still 1, so a beat is taken
+       at e3 while the port's registers load their reset values. ``reg_ack``
+       has the same fault on ``reg_clk``.
+     - Every ready pin, ``out_valid`` and ``reg_ack`` is gated by its
+       domain's synchronized reset after the register. A reset takes effect
+       two edges after its pin falls, and each reset has a stated minimum
+       length.
+     - bench runs ``reset_core``, ``reset_reg`` and ``reset_both``: each reset
+       alone and both together in mid-traffic, a beat offered in every cycle
+       around the reset edge, an access in the first cycle after each reset
+     - test written, not yet run
+   * - R5
+     - high
+     - With the port registers spread over four staggered groups, their mean
+       arrival in shift lies about 1.7 D after the undelayed root. At SS the
+       g0 port registers are 1.96 ns early and the g3 ones 1.5 ns late,
+       against a window of 0.4 ns, and at FF ``run0_ready`` fails output hold
+       by about 1 ns.
+     - Every register on a port path is in g0, which is never delayed. Only
+       inner logic is staggered. In ``func`` the port registers lie within
+       30 ps of their mean arrival at every corner.
+     - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
+       electrical), the skew script for the port-register spread
+     - open: covered by the scan shift simulation and the whole sign-off run,
+       not yet run
+   * - R6
+     - high
+     - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF
+       in shift the capture comes 1.2 ns after the launch against 50 ps of
+       SRAM hold, a slack of about -1.1 ns. A g1 to g2 register path misses
+       by about 0.55 ns. Padding 0.6 ns at FF is about 1.1 ns at SS, more
+       than the 0.9375 ns period.
+     - ``shift`` times scan paths only. The functional D inputs of scan flops
+       (``scan_en`` selects the scan input), the clock-gate enables (the test
+       enable holds the gates open) and the SRAM inputs (the chip enable is
+       forced off) are excluded in ``shift``, each with its reason.
+     - ``signoff run --early``, the whole sign-off run's slack in ``shift``,
+       the scan shift simulation (functional inputs have no effect in shift)
+     - open: covered by ``signoff run --early``, the scan shift simulation
+       and the whole sign-off run, not yet run
+   * - R7
+     - medium
+     - Every root gave ``clk`` in functional mode. The register port, placed
+       in g0, would either run on ``clk`` with no synchronizer, or its flops
+       would have no test clock and would break every chain through them.
+     - A fifth ``qcmp_clock_root`` for ``reg_clk``, which gives undelayed
+       ``test_clk`` in the test modes and counts with g0 for skew and shift
+       current. The crossing has its constraints in every mode.
+     - the sign-off crossings check in every mode, the scan shift simulation
+       through chains that pass ``qcmp_regs``
+     - open: covered by the scan shift simulation and the whole sign-off run,
+       not yet run
+   * - R8
+     - medium
+     - Each SRAM draws about 2.9 mW when clocked (1.345 pJ an edge at
+       1.067 GHz). Ten of them in a 108 um x 90 um corner cluster make about
+       3 W/mm2, about twice the density at which a 50 um bump grid was taken
+       to give 1.3% drop, so about 2.6% against 2.4%.
+     - One row of ten along the north edge, spread over the width, with
+       tighter M5 and M6 straps over the row reaching every SRAM supply pin,
+       and an IR estimate at the floorplan stage. S1 later changed the bumps
+       under this row.
+     - the floorplan-stage IR estimate, ``make check-floorplan``, the
+       sign-off ir check
+     - test written, not yet run. The ir check comes with the whole sign-off
+       run.
+   * - R9
+     - low
+     - With every node reset to a sentinel that loses every compare,
+       replaying leaves 0 to 7 (keys 1 to 8) leaves the sentinel in every
+       node and key 8 as the winner. Keys 1 to 7 are lost.
+     - Nodes reset to an empty marker that wins every compare, and the first
+       seven fill winners are discarded.
+     - bench run ``edges``: each run's first record is the global minimum in
+       turn
+     - test written, not yet run
+   * - R10
+     - low
+     - Run 0 ends with a@10 put and b@5, which [b,c)@9 covers. Beat 1 of a
+       leaves before b is known to produce nothing, so no beat carries
+       ``out_last``.
+     - An end marker follows the last record, and the output port holds beat
+       1 until the next record or the marker arrives.
+     - bench run ``edges``: jobs whose last records are shadowed, folded or
+       covered
+     - test written, not yet run
+   * - R11
+     - low
+     - 1,310 south pins at three M5 tracks (144 nm) span 188.6 um of a 190 um
+       edge and leave no room for a corner keep-out.
+     - Two tracks (96 nm), 125.8 um.
+     - floorplan stage, ``make check-floorplan`` (pin sides, order and span)
+     - test written, not yet run
+   * - R12
+     - low
+     - A run whose mask bit is set but which has no records never sends
+       ``last``. With tombstones enabled, an empty list never sends
+       ``tomb_last``. The job hangs.
+     - No hardware fix, because at the port an empty input cannot be told
+       from a slow one. The interface requires such a run to be masked, and
+       tombstones to be left disabled for an empty list.
+     - bench run ``edges``: masked runs, tombstones disabled, a watchdog that
+       fails on a hang
+     - test written, not yet run
+   * - S1
+     - high
+     - The power grid assumed VDD bumps on a 50 um pitch and VSS bumps on
+       another, offset by 25 um. That is twice the bumps that a 50 um array
+       shared by both supplies gives (about 11 over 190 um x 145 um, 5 or 6
+       for each supply). Each VDD bump would feed about 5,000 um2 instead of
+       2,500 um2, and up to twice the SRAMs assumed, and both IR checks would
+       pass on feed points that the chip does not have.
+     - All bumps are on one 50 um array, VDD and VSS alternating. Only those
+       points are feed points in both IR checks, and the straps and the SRAM
+       spacing are sized for them.
+     - the power grid script and the floorplan-stage IR estimate, then the
+       sign-off ir check and the shift IR script
+     - open: the floorplan-stage estimate is not yet run, the ir check and
+       the shift IR script come with the whole sign-off run
+   * - S2
+     - high
+     - A job can start while MBIST overwrites the tombstone SRAMs. March C-
+       takes about 2,560 cycles and a register write well under 0.2 us, so
+       the checker would read zeros, and deleted records would survive with
+       no error flag.
+     - A job start while MBIST runs is refused and flagged
+       (``START_REFUSED``), and an MBIST start while a job runs is refused and
+       flagged (``MBIST_REFUSED``). Both orders are specified in the
+       interface.
+     - bench run ``registers``, both orders
+     - test written, not yet run
+   * - S3
+     - medium
+     - A core reset alone can change the read data while the register domain
+       samples it. An acknowledge already in the ``reg_clk`` synchronizer
+       still completes after ``rst_n`` clears the core, so the read data
+       would be zero, mixed or metastable.
+     - The read-data register has no reset. The minimum ``rst_n`` length
+       (64 ``clk`` cycles) covers an acknowledge in flight, so the request
+       has fallen and been seen in the core before the core leaves reset,
+       and no old request is carried out twice.
+     - bench run ``reset_core``: a read whose acknowledge is in flight when
+       ``rst_n`` asserts
+     - test written, not yet run
