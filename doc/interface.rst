@@ -219,6 +219,7 @@ Merge order
 The merged stream is ordered by key ascending, then sequence number
 descending, then run index ascending. Records with equal key and sequence
 number from several runs all enter the resolver, lowest run index first.
+Records with equal key and sequence number in one run keep their order.
 
 Snapshots and stripes
 ---------------------
@@ -275,6 +276,12 @@ tombstone covers it, and it is counted in ``CNT_RESERVED``. Inside a closed
 group (after a put or delete) a reserved-type record still passes and ends the
 group.
 
+A put or delete that ends a fold closes the group, so the records after it
+are shadowed. Once a group is closed by a put or delete, every later record of
+the group is shadowed, even one that a tombstone covers. A covered record that
+ends a fold or closes an extent counts as covered. The append join compares
+offset + length without wrapping at 40 bits.
+
 A fold or an extent keeps the key, the sequence number of its first record and
 the value bits that the table gives. The type of a folded put is 1 and of a
 folded counter-add 2.
@@ -318,8 +325,10 @@ keep these rules:
 An entry that breaks an order rule sets ``TOMB_ORDER_ERROR``, and a 513th entry
 sets ``TOMB_OVERFLOW``. The rest of the list is still taken up to
 ``tomb_last``, but nothing is stored from the first faulty entry on, and the
-checker drops nothing for the rest of the job. ``TOMB_COUNT`` gives the entries
-stored. Entries stored by an earlier job, or left in the memories by MBIST or
+checker drops nothing for the rest of the job. Only the first fault of a list
+is sure to be flagged. Later entries may set the other flag too.
+``TOMB_COUNT`` gives the entries stored, and an accepted start clears it. A job
+with ``TOMB_ENABLE`` set takes its list even when ``RUN_MASK`` is 0. Entries stored by an earlier job, or left in the memories by MBIST or
 power-up, are never read.
 
 A record with key k, sequence number q and stripe s is covered when an entry
@@ -382,7 +391,7 @@ Each access is carried out in the core domain before ``reg_ack`` rises, so a
 write has taken effect when you see its acknowledge. An access takes about
 four ``reg_clk`` cycles plus four ``clk`` cycles. Addresses count 32-bit
 words. An unmapped address reads 0, and a write to it or to a read-only
-register is ignored.
+register is ignored. Bits that the register table does not define read 0.
 
 Registers
 ---------
@@ -540,7 +549,8 @@ Counters are 32 bits wide, wrap at 2^32, and are cleared by an accepted start.
      - an MBIST start is accepted
    * - 9
      - ``MBIST_REFUSED``
-     - ``MBIST_START`` is written while ``BUSY`` or ``MBIST_BUSY`` is 1
+     - ``MBIST_START`` is written while ``BUSY`` or ``MBIST_BUSY`` is 1, or
+       in the same write as an accepted ``START``
      - an MBIST start is accepted
 
 Requests that meet
@@ -564,7 +574,8 @@ Requests that meet
    * - ``MBIST_START`` while MBIST runs
      - refused, ``MBIST_REFUSED`` is set
    * - ``START`` and ``MBIST_START`` in one write, both idle
-     - the job starts and the MBIST start is refused
+     - the job starts, the MBIST start is refused and ``MBIST_REFUSED`` is
+       set
    * - a counter is read while it counts
      - the value of one ``clk`` cycle between the request and the
        acknowledge
