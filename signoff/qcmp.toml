@@ -36,3 +36,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock, reset and scan pins in functional mode, which no locked entry names
+[[timing.port]]
+name = ["clk", "rst_n", "test_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

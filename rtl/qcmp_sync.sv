@@ -1,0 +1,20 @@
+// Two-stage synchronizer
+module qcmp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+  end
+
+  always_ff @(posedge clk) begin
+    q <= first_stage;
+  end
+
+endmodule
