@@ -90,16 +90,39 @@ module qcmp_resolver (
   assign in_type = in_record[71:64];
   assign in_value = in_record[63:0];
 
-  // Stage 1: same-group compare, fold sum and extent contiguity
+  // Stage 1: same-group compare, fold sum and extent contiguity. The sum is
+  // built in two 32-bit halves, the upper one with and without a carry in,
+  // and stage 2 selects them.
   logic        same_group;
-  logic [64:0] fold_sum;
+  logic [32:0] sum_low;
+  logic [32:0] sum_high;
+  logic [32:0] sum_high_carry;
   logic        contiguous;
   logic        same_group_next;
-  logic [64:0] fold_sum_next;
   logic        contiguous_next;
 
   assign same_group_next = (in_key == held_key) & (in_stripe == held_stripe);
-  assign fold_sum_next = {1'b0, in_value} + {1'b0, held_value};
+
+  // Parallel-prefix adder with carry in, written out so that mapping keeps
+  // its depth
+  function automatic logic [32:0] prefix_add(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int i = 31; i >= distance; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
+      end
+    end
+    prefix_add = {group_generate[31], propagate_bits ^ {group_generate[30:0], carry_in}};
+  endfunction
 
   // The extent joins when its offset plus its length meets the held offset.
   // Compare the carries that this sum needs against the carries it makes,
@@ -121,15 +144,18 @@ module qcmp_resolver (
 
   assign stage1 = in_full & ~in_decide;
 
+  // The inputs of stage 1 stay fixed while a record waits in stage 2, so its
+  // registers load every cycle.
   always_ff @(posedge clk) begin
-    if (stage1) begin
-      same_group <= same_group_next;
-      fold_sum <= fold_sum_next;
-      contiguous <= contiguous_next;
-    end
+    same_group <= same_group_next;
+    sum_low <= prefix_add(in_value[31:0], held_value[31:0], 1'b0);
+    sum_high <= prefix_add(in_value[63:32], held_value[63:32], 1'b0);
+    sum_high_carry <= prefix_add(in_value[63:32], held_value[63:32], 1'b1);
+    contiguous <= contiguous_next;
   end
 
   // Stage 2: apply the group rules
+  logic [64:0] fold_sum;
   logic [63:0] saturated_sum;
   logic        length_fits;
   logic        is_reserved;
@@ -141,6 +167,7 @@ module qcmp_resolver (
   logic        new_group;
   logic        open_group;
 
+  assign fold_sum = {(sum_low[32] ? sum_high_carry : sum_high), sum_low[31:0]};
   assign saturated_sum = fold_sum[64] ? '1 : fold_sum[63:0];
   assign length_fits = ~(fold_sum[24] ^ in_value[24] ^ held_value[24]);
   assign is_reserved = in_type[7:2] != 6'd0;

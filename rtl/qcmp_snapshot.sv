@@ -90,50 +90,78 @@ module qcmp_snapshot #(
     end
   end
 
-  // Stage 1: compare with every live snapshot.
+  // Stage 1: compare each half of the sequence number with every snapshot.
   // The compare reads t_record while the tree still holds it, so a record
   // is taken only in the cycle after it was first offered.
   logic [55:0]           compare_seq;
-  logic [SNAP_DEPTH-1:0] below;
-  logic [SNAP_DEPTH-1:0] below_q;
+  logic [SNAP_DEPTH-1:0] less_high;
+  logic [SNAP_DEPTH-1:0] same_high;
+  logic [SNAP_DEPTH-1:0] less_low;
 
   assign compare_seq = tag_valid ? tag_seq : t_record[127:72];
 
-  for (genvar n = 0; n < SNAP_DEPTH; n++) begin : g_compare
-    assign below[n] = snap_live[n] & (snapshot[n] < compare_seq);
-  end
-
   always_ff @(posedge clk) begin
-    below_q <= below;
+    for (int n = 0; n < SNAP_DEPTH; n++) begin
+      less_high[n] <= snapshot[n][55:28] < compare_seq[55:28];
+      same_high[n] <= snapshot[n][55:28] == compare_seq[55:28];
+      less_low[n] <= snapshot[n][27:0] < compare_seq[27:0];
+    end
   end
 
-  // Stage 2: count the live snapshots below the sequence number
-  logic [1:0] count_pair [16];
-  logic [2:0] count_quad [8];
-  logic [3:0] count_eight [4];
-  logic [4:0] count_sixteen [2];
-  logic [5:0] stripe;
-  logic [31:0] below_wide;
+  // Stage 2: join the halves and count the live snapshots below. Full
+  // adders reduce each weight to two bits, then one adder finishes.
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [31:0] column [6];
+    logic [31:0] reduced [6];
+    int          height [6];
+    int          reduced_height [6];
+    logic [5:0]  first_row;
+    logic [5:0]  second_row;
+    for (int w = 0; w < 6; w++) begin
+      column[w] = '0;
+      height[w] = 0;
+    end
+    column[0] = bits;
+    height[0] = 32;
+    for (int round = 0; round < 8; round++) begin
+      for (int w = 0; w < 6; w++) begin
+        reduced[w] = '0;
+        reduced_height[w] = 0;
+      end
+      for (int w = 0; w < 6; w++) begin
+        for (int i = 0; i < height[w]; i = i + 3) begin
+          if (height[w] - i >= 3) begin
+            reduced[w][reduced_height[w]] = column[w][i] ^ column[w][i + 1] ^ column[w][i + 2];
+            reduced_height[w] = reduced_height[w] + 1;
+            if (w < 5) begin
+              reduced[w + 1][reduced_height[w + 1]] = (column[w][i] & column[w][i + 1]) | (column[w][i + 2] & (column[w][i] ^ column[w][i + 1]));
+              reduced_height[w + 1] = reduced_height[w + 1] + 1;
+            end
+          end else begin
+            for (int j = i; j < height[w]; j++) begin
+              reduced[w][reduced_height[w]] = column[w][j];
+              reduced_height[w] = reduced_height[w] + 1;
+            end
+          end
+        end
+      end
+      for (int w = 0; w < 6; w++) begin
+        column[w] = reduced[w];
+        height[w] = reduced_height[w];
+      end
+    end
+    for (int w = 0; w < 6; w++) begin
+      first_row[w] = column[w][0];
+      second_row[w] = column[w][1];
+    end
+    count_ones = first_row + second_row;
+  endfunction
 
-  assign below_wide = 32'(below_q);
+  logic [SNAP_DEPTH-1:0] below;
+  logic [5:0]            stripe;
 
-  for (genvar i = 0; i < 16; i++) begin : g_pair
-    assign count_pair[i] = {1'b0, below_wide[2 * i]} + {1'b0, below_wide[2 * i + 1]};
-  end
-
-  for (genvar i = 0; i < 8; i++) begin : g_quad
-    assign count_quad[i] = {1'b0, count_pair[2 * i]} + {1'b0, count_pair[2 * i + 1]};
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_eight
-    assign count_eight[i] = {1'b0, count_quad[2 * i]} + {1'b0, count_quad[2 * i + 1]};
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_sixteen
-    assign count_sixteen[i] = {1'b0, count_eight[2 * i]} + {1'b0, count_eight[2 * i + 1]};
-  end
-
-  assign stripe = {1'b0, count_sixteen[0]} + {1'b0, count_sixteen[1]};
+  assign below = snap_live & (less_high | (same_high & less_low));
+  assign stripe = count_ones(32'(below));
 
   // Offer handshake
   logic t_take;
@@ -156,7 +184,7 @@ module qcmp_snapshot #(
     end
   end
 
-  // A record still offered next cycle has its compare in below_q then
+  // A record still offered next cycle has its compare registered by then
   assign offered = t_valid & ~t_take & ~tag_valid;
 
   // Record slot

@@ -271,11 +271,18 @@ module qcmp_tomb_check #(
   // ---------------------------------------------------------------------
 
   logic [63:0] bank_rdata [2][5];
+  logic        ram_ce [2][5];
+  logic        ram_we [2][5];
+  logic [7:0]  ram_addr [2][5];
+  logic [63:0] ram_wdata [2][5];
   logic        read_issue;
   logic [9:0]  read_index;
-  logic [9:0]  read_index_plus;
+  logic [7:0]  read_address [2];
+  logic [9:0]  walk_index;
+  logic [9:0]  compare_index [2];
+  logic [7:0]  walk_address [2];
+  logic [7:0]  compare_address [2][2];
 
-  assign read_index_plus = read_index + 10'd1;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [7:0] function_addr;
@@ -288,7 +295,7 @@ module qcmp_tomb_check #(
     // Entry n sits in bank n mod 2 at address n / 2
     always_comb begin
       if (read_issue) begin
-        function_addr = (b == 0) ? read_index_plus[8:1] : read_index[8:1];
+        function_addr = read_address[b];
       end else if (tag_stripe_valid & seq_here) begin
         function_addr = stored[8:1];
       end else begin
@@ -299,10 +306,6 @@ module qcmp_tomb_check #(
     for (genvar w = 0; w < 5; w++) begin : g_word
       logic        function_write;
       logic [63:0] function_wdata;
-      logic        ram_ce;
-      logic        ram_we;
-      logic [7:0]  ram_addr;
-      logic [63:0] ram_wdata;
 
       if (w < 2) begin : g_start_word
         assign function_write = write_start & store_here;
@@ -315,24 +318,115 @@ module qcmp_tomb_check #(
         assign function_wdata = {1'b0, pending_continues, tag_stripe, load_seq};
       end
 
-      assign ram_ce = mbist_active ? mbist_ce : (function_write | read_issue);
-      assign ram_we = mbist_active ? mbist_we : function_write;
-      assign ram_addr = mbist_active ? mbist_addr : function_addr;
-      assign ram_wdata = mbist_active ? mbist_wdata : function_wdata;
-
-      qcmp_sram_256x64 u_sram (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .ce      (ram_ce),
-        .we      (ram_we),
-        .addr    (ram_addr),
-        .wdata   (ram_wdata),
-        .rdata   (bank_rdata[b][w])
-      );
+      assign ram_ce[b][w] = mbist_active ? mbist_ce : (function_write | read_issue);
+      assign ram_we[b][w] = mbist_active ? mbist_we : function_write;
+      assign ram_addr[b][w] = mbist_active ? mbist_addr : function_addr;
+      assign ram_wdata[b][w] = mbist_active ? mbist_wdata : function_wdata;
 
       assign sram_rdata[64 * (5 * b + w) +: 64] = bank_rdata[b][w];
     end
   end
+
+  // Tombstone memories, bank b word w
+  qcmp_sram_256x64 u_sram_b0_w0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][0]),
+    .we      (ram_we[0][0]),
+    .addr    (ram_addr[0][0]),
+    .wdata   (ram_wdata[0][0]),
+    .rdata   (bank_rdata[0][0])
+  );
+
+  qcmp_sram_256x64 u_sram_b0_w1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][1]),
+    .we      (ram_we[0][1]),
+    .addr    (ram_addr[0][1]),
+    .wdata   (ram_wdata[0][1]),
+    .rdata   (bank_rdata[0][1])
+  );
+
+  qcmp_sram_256x64 u_sram_b0_w2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][2]),
+    .we      (ram_we[0][2]),
+    .addr    (ram_addr[0][2]),
+    .wdata   (ram_wdata[0][2]),
+    .rdata   (bank_rdata[0][2])
+  );
+
+  qcmp_sram_256x64 u_sram_b0_w3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][3]),
+    .we      (ram_we[0][3]),
+    .addr    (ram_addr[0][3]),
+    .wdata   (ram_wdata[0][3]),
+    .rdata   (bank_rdata[0][3])
+  );
+
+  qcmp_sram_256x64 u_sram_b0_w4 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][4]),
+    .we      (ram_we[0][4]),
+    .addr    (ram_addr[0][4]),
+    .wdata   (ram_wdata[0][4]),
+    .rdata   (bank_rdata[0][4])
+  );
+
+  qcmp_sram_256x64 u_sram_b1_w0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][0]),
+    .we      (ram_we[1][0]),
+    .addr    (ram_addr[1][0]),
+    .wdata   (ram_wdata[1][0]),
+    .rdata   (bank_rdata[1][0])
+  );
+
+  qcmp_sram_256x64 u_sram_b1_w1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][1]),
+    .we      (ram_we[1][1]),
+    .addr    (ram_addr[1][1]),
+    .wdata   (ram_wdata[1][1]),
+    .rdata   (bank_rdata[1][1])
+  );
+
+  qcmp_sram_256x64 u_sram_b1_w2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][2]),
+    .we      (ram_we[1][2]),
+    .addr    (ram_addr[1][2]),
+    .wdata   (ram_wdata[1][2]),
+    .rdata   (bank_rdata[1][2])
+  );
+
+  qcmp_sram_256x64 u_sram_b1_w3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][3]),
+    .we      (ram_we[1][3]),
+    .addr    (ram_addr[1][3]),
+    .wdata   (ram_wdata[1][3]),
+    .rdata   (bank_rdata[1][3])
+  );
+
+  qcmp_sram_256x64 u_sram_b1_w4 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][4]),
+    .we      (ram_we[1][4]),
+    .addr    (ram_addr[1][4]),
+    .wdata   (ram_wdata[1][4]),
+    .rdata   (bank_rdata[1][4])
+  );
 
   // Entries read from each bank
   logic [127:0] bank_start [2];
@@ -359,7 +453,6 @@ module qcmp_tomb_check #(
 
   // Next fragment: its first two entries
   logic         next_valid;
-  logic [9:0]   next_index;
   logic [127:0] next_start;
   logic [127:0] next_end;
   logic [55:0]  next_seq;
@@ -484,7 +577,6 @@ module qcmp_tomb_check #(
   );
 
   always_ff @(posedge next_clk) begin
-    next_index <= shown_index + 10'(load_next_from_second);
     next_start <= next_bank ? bank_start[1] : bank_start[0];
     next_end <= next_bank ? bank_end[1] : bank_end[0];
     next_seq <= next_bank ? bank_seq[1] : bank_seq[0];
@@ -580,12 +672,12 @@ module qcmp_tomb_check #(
 
   // Key compares
   logic key_past_current;
-  logic key_in_current;
+  logic key_from_current;
   logic key_from_next;
   logic key_before_next_end;
 
   assign key_past_current = ~current_valid | (slot1_key >= current_end);
-  assign key_in_current = current_valid & (slot1_key >= current_start) & (slot1_key < current_end);
+  assign key_from_current = slot1_key >= current_start;
   assign key_from_next = slot1_key >= next_start;
   assign key_before_next_end = slot1_key < next_end;
 
@@ -615,7 +707,7 @@ module qcmp_tomb_check #(
 
   // Register the compare results
   logic        flag_advance;
-  logic        flag_in_current;
+  logic        flag_from_current;
   logic        flag_from_next;
   logic        flag_before_next_end;
   logic        flag_hit_current;
@@ -626,7 +718,7 @@ module qcmp_tomb_check #(
   always_ff @(posedge clk) begin
     if (compare_done) begin
       flag_advance <= key_past_current;
-      flag_in_current <= key_in_current;
+      flag_from_current <= key_from_current;
       flag_from_next <= key_from_next;
       flag_before_next_end <= key_before_next_end;
       flag_hit_current <= hit_current_first | hit_current_second;
@@ -679,7 +771,7 @@ module qcmp_tomb_check #(
   logic covered_now;
 
   assign walk_settles = walk_phase_next == WALK_IDLE;
-  assign covered_now = stay ? (flag_in_current & (flag_hit_current | (flag_slot_valid & (slot1_seq < flag_slot_seq))))
+  assign covered_now = stay ? (~flag_advance & flag_from_current & (flag_hit_current | (flag_slot_valid & (slot1_seq < flag_slot_seq))))
                             : (flag_from_next & (flag_hit_next | shown_hit));
 
   always_ff @(posedge clk) begin
@@ -821,13 +913,72 @@ module qcmp_tomb_check #(
   assign compare_read = compare_cycle & search_record;
   assign read_issue = build_start | walk_step | compare_read;
 
+  // Each read source keeps its pair index and bank addresses in registers.
+  // The values for the pair after it are formed from those registers beside
+  // the source select, so no adder follows the select.
+  logic [9:0] head_index;
+  logic [9:0] source_index [3];
+  logic [7:0] source_address [3][2];
+  logic [1:0] source;
+
+  assign head_index = shown_index + 10'(load_next_from_second);
+
+  assign source_index[0] = '0;
+  assign source_index[1] = walk_index;
+  assign source_index[2] = compare_index[next_second_member];
+  assign source_address[0][0] = '0;
+  assign source_address[0][1] = '0;
+  assign source_address[1][0] = walk_address[0];
+  assign source_address[1][1] = walk_address[1];
+  assign source_address[2][0] = compare_address[next_second_member][0];
+  assign source_address[2][1] = compare_address[next_second_member][1];
+
   always_comb begin
     if (build_start) begin
-      read_index = '0;
+      source = 2'd0;
     end else if (walk_step) begin
-      read_index = shown_index + 10'd2;
+      source = 2'd1;
     end else begin
-      read_index = next_index + {9'd0, next_second_member} + 10'd1;
+      source = 2'd2;
+    end
+  end
+
+  assign read_index = source_index[source];
+
+  for (genvar b = 0; b < 2; b++) begin : g_read_address
+    assign read_address[b] = source_address[source][b];
+  end
+
+  // Values for the pair after each source
+  logic [9:0] after_index [3];
+  logic [7:0] after_address [3][2];
+  logic       source_in_list [3][2];
+
+  for (genvar k = 0; k < 3; k++) begin : g_source
+    assign after_index[k] = source_index[k] + 10'd2;
+    assign source_in_list[k][0] = source_index[k] < stored;
+    assign source_in_list[k][1] = (source_index[k] + 10'd1) < stored;
+    for (genvar b = 0; b < 2; b++) begin : g_bank_after
+      assign after_address[k][b] = source_address[k][b] + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      walk_index <= after_index[source];
+      walk_address[0] <= after_address[source][0];
+      walk_address[1] <= after_address[source][1];
+      shown_index <= read_index;
+      shown_in_list[0] <= source_in_list[source][0];
+      shown_in_list[1] <= source_in_list[source][1];
+    end
+    if (load_next) begin
+      compare_index[0] <= head_index + 10'd1;
+      compare_index[1] <= head_index + 10'd2;
+      compare_address[0][0] <= 8'((head_index + 10'd2) >> 1);
+      compare_address[0][1] <= 8'((head_index + 10'd1) >> 1);
+      compare_address[1][0] <= 8'((head_index + 10'd3) >> 1);
+      compare_address[1][1] <= 8'((head_index + 10'd2) >> 1);
     end
   end
 
@@ -836,14 +987,6 @@ module qcmp_tomb_check #(
       shown <= 1'b0;
     end else begin
       shown <= read_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      shown_index <= read_index;
-      shown_in_list[0] <= read_index < stored;
-      shown_in_list[1] <= read_index_plus < stored;
     end
   end
 
