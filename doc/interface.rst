@@ -334,12 +334,21 @@ power-up, are never read.
 A record with key k, sequence number q and stripe s is covered when an entry
 of the list has start <= k < end, stripe s, and a sequence number above q.
 
-The checker walks the list once per job, in step with the ascending keys. When
-the cursor enters a fragment it reads the fragment's entries two at a time
-into a table with one slot per stripe. The checker always holds the first two
-entries of the next fragment ahead, so a fragment of one or two entries costs
-no stall. A fragment of E entries stalls the stream for ceil((E - 2) / 2)
-cycles when it is entered.
+The checker walks the list once per job, in step with the ascending keys. The
+cursor starts before the first fragment and enters the next fragment as soon
+as a record's key is at or beyond the end of the current one, even when the
+key lies in the gap before the next fragment. When the cursor enters a
+fragment it reads the fragment's entries two at a time into a table with one
+slot per stripe. The checker always holds the first two entries of the next
+fragment ahead, so entering a fragment of one or two entries costs no stall.
+Entering a fragment of E entries delays the record, and every record after
+it, by ceil((E - 2) / 2) cycles. A record whose key is at or beyond the end of
+the fragment it enters passes over that fragment, and each fragment passed
+over costs ceil((E - 2) / 2) + 2 cycles, where E is its number of entries. The
+record then pays the entering cost of the fragment where it stops, if one is
+left. For example, a record that passes over fragments of 3 and 6 entries and
+stops in a fragment of one entry is delayed by 3 + 4 + 0 = 7 cycles. With
+``TOMB_ENABLE`` clear or the list flagged, the checker causes no stall.
 
 Jobs
 ----

@@ -53,9 +53,7 @@ module qcmp_tomb_check #(
 
   localparam int SLOTS = SNAP_DEPTH + 1;
 
-  // ---------------------------------------------------------------------
   // Load pins
-  // ---------------------------------------------------------------------
 
   logic [127:0] pin_data;
   logic         pin_valid;
@@ -96,9 +94,7 @@ module qcmp_tomb_check #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Load assembler and order check
-  // ---------------------------------------------------------------------
 
   logic beat_start;
   logic beat_end;
@@ -108,8 +104,8 @@ module qcmp_tomb_check #(
   assign beat_end = pin_valid & (pin_beat == 2'd1);
   assign beat_seq = pin_valid & (pin_beat == 2'd2);
 
-  // Bounds of the entry being loaded; they hold the previous entry's bounds
-  // until its own beats replace them.
+  // Bounds of the entry being loaded. Until its own beats arrive they still
+  // hold the previous entry's bounds, which the order check compares against.
   logic [127:0] load_start;
   logic [127:0] load_end;
   logic [55:0]  load_seq;
@@ -266,9 +262,7 @@ module qcmp_tomb_check #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Memories
-  // ---------------------------------------------------------------------
 
   logic [63:0] bank_rdata [2][5];
   logic        ram_ce [2][5];
@@ -443,9 +437,7 @@ module qcmp_tomb_check #(
     assign bank_continues[b] = bank_rdata[b][4][62];
   end
 
-  // ---------------------------------------------------------------------
   // Fragment walk
-  // ---------------------------------------------------------------------
 
   localparam logic [1:0] WALK_FILL = 2'd0;
   localparam logic [1:0] WALK_SECOND = 2'd1;
@@ -616,9 +608,7 @@ module qcmp_tomb_check #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Record slots
-  // ---------------------------------------------------------------------
 
   // Slot 1 holds a record for a compare cycle and a decide cycle
   logic         slot1_full;
@@ -831,9 +821,7 @@ module qcmp_tomb_check #(
 
   assign c_valid = slot2_full;
 
-  // ---------------------------------------------------------------------
   // Current fragment and its stripe table
-  // ---------------------------------------------------------------------
 
   logic current_clk;
 
@@ -900,9 +888,7 @@ module qcmp_tomb_check #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Read schedule
-  // ---------------------------------------------------------------------
 
   // The compare cycle reads the pair after the next fragment's first entry,
   // or after its second when that one belongs to the fragment too. Each walk
@@ -916,12 +902,14 @@ module qcmp_tomb_check #(
   // Each read source keeps its pair index and bank addresses in registers.
   // The values for the pair after it are formed from those registers beside
   // the source select, so no adder follows the select.
-  logic [9:0] head_index;
+  logic [9:0] shown_plus [1:4];
   logic [9:0] source_index [3];
   logic [7:0] source_address [3][2];
   logic [1:0] source;
 
-  assign head_index = shown_index + 10'(load_next_from_second);
+  for (genvar k = 1; k <= 4; k++) begin : g_shown_plus
+    assign shown_plus[k] = shown_index + 10'(k);
+  end
 
   assign source_index[0] = '0;
   assign source_index[1] = walk_index;
@@ -972,13 +960,15 @@ module qcmp_tomb_check #(
       shown_in_list[0] <= source_in_list[source][0];
       shown_in_list[1] <= source_in_list[source][1];
     end
+    // The next fragment's first entry is the shown entry or the one after
+    // it, and only that choice waits for the memory outputs.
     if (load_next) begin
-      compare_index[0] <= head_index + 10'd1;
-      compare_index[1] <= head_index + 10'd2;
-      compare_address[0][0] <= 8'((head_index + 10'd2) >> 1);
-      compare_address[0][1] <= 8'((head_index + 10'd1) >> 1);
-      compare_address[1][0] <= 8'((head_index + 10'd3) >> 1);
-      compare_address[1][1] <= 8'((head_index + 10'd2) >> 1);
+      compare_index[0] <= load_next_from_second ? shown_plus[2] : shown_plus[1];
+      compare_index[1] <= load_next_from_second ? shown_plus[3] : shown_plus[2];
+      compare_address[0][0] <= load_next_from_second ? shown_plus[3][8:1] : shown_plus[2][8:1];
+      compare_address[0][1] <= load_next_from_second ? shown_plus[2][8:1] : shown_plus[1][8:1];
+      compare_address[1][0] <= load_next_from_second ? shown_plus[4][8:1] : shown_plus[3][8:1];
+      compare_address[1][1] <= load_next_from_second ? shown_plus[3][8:1] : shown_plus[2][8:1];
     end
   end
 

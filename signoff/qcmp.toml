@@ -1,4 +1,4 @@
-include = "signoff/qcmp.limits.toml"
+include = ["signoff/qcmp.limits.toml", "views/qcmp.power_sources.toml"]
 design = "design.json"
 patience = 4
 

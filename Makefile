@@ -1,0 +1,116 @@
+# Quanzhou-CMP build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD     := build/qcmp
+WORK      := $(CURDIR)/$(BUILD)
+RESULTS   := $(WORK)/results/asap7/qcmp/base
+STAMPS    := $(BUILD)/stamps
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it
+# goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) QCMP_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+
+# Hash each stage's inputs: its files, its groups of flow/config.mk and the
+# hash of the stage before. A stage reruns when its stamp name changes.
+hash = $(shell flow/stamp.sh $(1))
+SYNTH_HASH     := $(call hash,-s Design -s "Cell libraries" -s Corners -s Constraints \
+  -s Synthesis -v "$(DONT_USE)" rtl/*.sv constraints/qcmp_func.sdc)
+FLOORPLAN_HOOKS := floorplan pins scan_swap macros pdn post_pdn south_band bumps sram_ir layer_rc
+FLOORPLAN_HASH := $(call hash,-v $(SYNTH_HASH) -s Floorplan \
+  $(patsubst %,flow/hooks/%.tcl,$(FLOORPLAN_HOOKS)))
+PLACE_HASH     := $(call hash,-v $(FLOORPLAN_HASH) -s Placement \
+  flow/hooks/scan_enable_free.tcl flow/hooks/scan_enable_hold.tcl flow/hooks/scan_stitch.tcl)
+CTS_HASH       := $(call hash,-v $(PLACE_HASH) -s "Clock tree" flow/hooks/post_cts.tcl)
+ROUTE_HASH     := $(call hash,-v $(CTS_HASH) -s Routing -s Reports flow/hooks/layer_rc.tcl)
+
+.PHONY: synth floorplan place cts route early check-floorplan check-floorplan-bad chains scan-sim \
+  cases model-test bench test ci
+
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(STAMPS)/place.$(PLACE_HASH)
+cts: $(STAMPS)/cts.$(CTS_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+
+# Synthesize
+$(STAMPS)/synth.$(SYNTH_HASH):
+	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/qcmp.synth.v
+	cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb
+	mkdir -p $(STAMPS) && touch $@
+
+# Floorplan, SRAM row, pins, scan swap and power grid
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+	touch $@
+
+# Global and detailed placement
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	touch $@
+
+# Clock tree and timing repair
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global and detailed routing, fill and the final views
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) clean_route clean_finish
+	$(ORFS) do-grt do-route do-finish
+	touch $@
+
+# Check constraints and taps before routing
+early: place
+	signoff run signoff/qcmp.toml --early $(BUILD)/placed.odb
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: place
+	openroad -python -no_splash -exit -threads 1 scripts/check_floorplan.py \
+	  --db $(BUILD)/placed.odb --config flow/config.mk
+
+# Show that the floorplan check fails on bad settings
+check-floorplan-bad: place
+	! openroad -python -no_splash -exit -threads 1 scripts/check_floorplan.py \
+	  --db $(BUILD)/placed.odb --config tests/cases/floorplan_bad.mk
+
+# Chain and shift-group view
+chains: place
+	QCMP_DB=$(BUILD)/placed.odb QCMP_CHAINS_VIEW=views/qcmp_chains.txt \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/write_chains.tcl
+
+# Scan shift simulation through every chain
+scan-sim: chains
+	python3 scripts/scan_sim/run.py --db $(BUILD)/placed.odb --chains views/qcmp_chains.txt
+
+# Reference model and bench vectors
+model-test:
+	python3 model/qcmp_model.py --self-test
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/qcmp.toml --only lock,design,bench --out build/signoff/bench
+
+test:
+	signoff run signoff/qcmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/test
+
+# Continuous integration: the RTL checks, then the flow through placement
+ci: model-test test check-floorplan check-floorplan-bad early

@@ -1,0 +1,78 @@
+# Quanzhou-CMP flow settings
+
+# Design
+export DESIGN_NAME = qcmp
+export PLATFORM    = asap7
+ifeq ($(QCMP_ROOT),)
+  export QCMP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
+export QCMP_HOOKS  = $(QCMP_ROOT)/flow/hooks
+export NUM_CORES  ?= 4
+
+# Cell libraries
+# The first Vt named gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+# The SRAM has a typical view only; it is read in both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Constraints
+export SDC_FILE       ?= $(QCMP_ROOT)/constraints/qcmp_func.sdc
+export QCMP_FUNC_SDC  ?= $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 937
+
+# Synthesis
+export VERILOG_FILES           = $(sort $(wildcard $(QCMP_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER                  = WC
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# Floorplan
+export QCMP_UTILIZATION   = 0.53
+export QCMP_ASPECT        = 1.3
+export QCMP_SCAN_MASTER   = SDFHx1_ASAP7_75t_R
+export PRE_FLOORPLAN_TCL  = $(QCMP_HOOKS)/floorplan.tcl
+export FOOTPRINT_TCL      = $(QCMP_HOOKS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(QCMP_HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(QCMP_HOOKS)/macros.tcl
+export MACRO_PLACE_HALO   = 1.0 1.0
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export PDN_TCL            = $(QCMP_HOOKS)/pdn.tcl
+export POST_PDN_TCL       = $(QCMP_HOOKS)/post_pdn.tcl
+export QCMP_SOUTH_BAND    = 21.6
+export QCMP_BUMP_PITCH    = 50.0
+export QCMP_BUMP_PAD      = 16.0
+export QCMP_VIEWS         = $(QCMP_ROOT)/views
+export QCMP_SUPPLY        = 0.70
+export QCMP_SRAM_MW       = 3.0
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL         = $(QCMP_HOOKS)/scan_enable_free.tcl
+export POST_RESIZE_TCL        = $(QCMP_HOOKS)/scan_enable_hold.tcl
+# Scan chains are stitched by location once the flops have places
+export POST_GLOBAL_PLACE_TCL  = $(QCMP_HOOKS)/scan_stitch.tcl
+
+# Clock tree
+# Port budgets follow the built tree, so timing repair runs in the hook after
+# the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(QCMP_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(QCMP_HOOKS)/layer_rc.tcl

@@ -1,0 +1,5 @@
+# Top metal resistance
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). Use the extraction rules' figures, in kohm/um like setRC.tcl.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
