@@ -208,6 +208,11 @@ def distinct(rng, low, high, count):
     return sorted(values)
 
 
+def bit_steps(width):
+    """Values 2^t - 1 and 2^t for every bit t, ascending: neighbours first differ at each bit in turn."""
+    return sorted({(1 << t) - 1 for t in range(width + 1)} | {1 << t for t in range(width)})
+
+
 def stripe_bounds(snapshots):
     """Sequence number ranges of consecutive stripes for sorted distinct snapshots."""
     bounds = []
@@ -483,6 +488,62 @@ def case_tombstones(depth):
     # A list of one entry
     runs = [[Record(0x20000, 10, PUT, 1), Record(0x20001, 10, PUT, 2)], [Record(0x20001, 11, PUT, 3)]]
     case.job("list of one entry", runs, [Tombstone(0x20001, 0x20002, 1550)])
+
+    # Stripes one bit apart in stacked fragments. The first record to reach each fragment is met by
+    # an entry beyond the fragment's first two, which the checker reads while the cursor enters it:
+    # an entry in the record's own stripe that covers it, or one in the stripe with a bit set that
+    # the record's stripe has clear, which must not cover it.
+    tombs = []
+    versions = []
+    key = 0x30000
+    for bit in range(depth.bit_length()):
+        for own_stripe in (False, True):
+            for bank in (0, 1):
+                # Choose the record's stripe and the stripe of the entry that meets it, which needs
+                # two higher stripes ahead of it
+                if own_stripe:
+                    choices = [s for s in range(depth - 1) if (s >> bit) & 1]
+                else:
+                    choices = [s for s in range(depth - 1) if not (s >> bit) & 1 and s | (1 << bit) <= depth - 2]
+                if not choices:
+                    continue
+                stripe = rng.choice(choices)
+                met = stripe | (1 << bit)
+                higher = rng.sample(range(met + 1, depth + 1), rng.randint(2, min(4, depth - met)))
+                lower = [s for s in range(met) if s != stripe and rng.random() < 0.4]
+                stripes = sorted(set(higher + lower + [met] + ([stripe] if rng.random() < 0.5 else [])), reverse=True)
+
+                # Put the meeting entry in the bank asked for, after a fragment of one entry if needed
+                if (len(tombs) + len(higher)) % 2 != bank:
+                    tombs.append(Tombstone(key, key + 1, stripe_seq(rng.randrange(depth + 1))))
+                    versions.append(Record(key, 5, PUT, bank))
+                    key += 2
+
+                # Give the entry in the record's own stripe a sequence number above the record's only
+                # when that entry is the one that meets it
+                low, high = bounds[stripe]
+                record_seq = rng.randint(low, high - 20) if own_stripe else rng.randint(low + 20, high)
+                seqs = {}
+                for s in stripes:
+                    entry_low, entry_high = bounds[s]
+                    if s == stripe:
+                        seqs[s] = rng.randint(record_seq + 1, entry_high) if own_stripe else rng.randint(entry_low, record_seq - 1)
+                    else:
+                        seqs[s] = rng.randint(entry_low, entry_high)
+                start = key
+                end = key + 4
+                for s in stripes:
+                    tombs.append(Tombstone(start, end, seqs[s]))
+
+                # Add the first record at the start key, then records in each stripe of the fragment
+                versions.append(Record(start, record_seq, rng.choice([PUT, COUNTER_ADD]), rng.randrange(1 << 64)))
+                for s in stripes + [stripe]:
+                    entry_low, entry_high = bounds[s]
+                    versions.append(Record(start + 1 + rng.randrange(3), rng.randint(entry_low, entry_high), PUT, s))
+                key = end + rng.choice([0, 1])
+    versions = list({(r.key, r.seq): r for r in versions}.values())
+    runs = spread(versions, list(range(8)), rng)
+    case.job("stripes one bit apart, %d entries" % len(tombs), runs, tombs, snapshots=values, live=full)
     return case
 
 
@@ -660,6 +721,34 @@ def case_edges(depth):
     result = case.job("every record covered", runs, [Tombstone(base + 0xA00, base + 0xB00, 9)])
     assert not result.outputs
 
+    # Keys and sequence numbers that first differ at each bit in turn. The records have reserved
+    # types, so every one of them leaves in merge order and a misordered pair shows at the output.
+    def reserved(key, seq, run, index):
+        return Record(key, seq, rng.randint(4, 255), (run << 56) | index)
+
+    keys = bit_steps(128)
+    runs = [[reserved(key, 0x123456, run, i) for i, key in enumerate(keys)] for run in range(model.RUNS)]
+    case.job("keys one bit apart", runs)
+
+    # Sequence numbers that first differ at each bit in turn, then a pair of records that differ in
+    # the lowest key bit and the top sequence number bit, across the boundary of the two fields
+    seqs = [SEQ_MASK ^ value for value in bit_steps(56)]
+    runs = []
+    for run in range(model.RUNS):
+        records = [reserved(0x77, seq, run, i) for i, seq in enumerate(seqs)]
+        records += [reserved(0x78, 5, run, 0), reserved(0x79, (1 << 55) | 5, run, 1)]
+        runs.append(records)
+    case.job("sequence numbers one bit apart", runs)
+
+    # Equal keys and sequence numbers in changing sets of runs, so that run indices meet in every
+    # place of the tree
+    runs = [[] for _ in range(model.RUNS)]
+    for k in range(48):
+        members = [run for run in range(model.RUNS) if rng.random() < 0.5] or [rng.randrange(model.RUNS)]
+        for run in members:
+            runs[run].append(reserved(0x80 + k, 9, run, k))
+    case.job("equal key and seq in sets of runs", runs)
+
     # No run
     result = case.job("RUN_MASK 0", [], run_mask=0)
     assert not result.merged
@@ -764,6 +853,9 @@ def case_mbist(depth, name, fail_map):
         tombs = [Tombstone(base + 1, base + 3, 28), Tombstone(base + 5, base + 12, 29),
                  Tombstone(base + 5, base + 12, 26)]
         case.job("job with tombstones", runs, tombs, snapshots=[27] + [0] * (depth - 1), live=1)
+
+    # Check that the job's memory reads leave the MBIST result as it was
+    case.read(model.MBIST_FAIL_MAP)
     return case
 
 
