@@ -153,8 +153,11 @@ there if every record arrives already marked. The checker therefore marks
 covered records and drops none. The resolver drops them and counts them.
 
 The checker keeps entry n in bank n mod 2 at address n / 2. An entry takes
-318 of the 320 bits of five SRAM words: start key, end key, sequence number
-and stripe. A count register, set at ``tomb_last``, marks the end of the list,
+319 of the 320 bits of five SRAM words: start key (words 0 and 1), end key
+(words 2 and 3), then in word 4 the sequence number in bits [55:0], the stripe
+in bits [61:56] and, in bit 62, a flag that the entry has the same bounds as
+the one before it. The order check computes that flag at load, which spares
+three 128-bit compares on the SRAM read data. A count register, set at ``tomb_last``, marks the end of the list,
 and no valid bit is stored, so nothing left in the SRAMs by an earlier job,
 MBIST or power-up is read as an entry. The cursor moves forward as keys
 ascend. When it enters a fragment, the fragment's entries are read two at a
