@@ -23,11 +23,12 @@ FLOORPLAN_HOOKS := floorplan pins scan_swap macros pdn post_pdn south_band bumps
 FLOORPLAN_HASH := $(call hash,-v $(SYNTH_HASH) -s Floorplan \
   $(patsubst %,flow/hooks/%.tcl,$(FLOORPLAN_HOOKS)))
 PLACE_HASH     := $(call hash,-v $(FLOORPLAN_HASH) -s Placement \
-  flow/hooks/scan_enable_free.tcl flow/hooks/scan_enable_hold.tcl flow/hooks/scan_stitch.tcl)
+  flow/hooks/scan_enable_free.tcl flow/hooks/scan_enable_hold.tcl flow/hooks/scan_stitch.tcl \
+  flow/hooks/connect_supplies.tcl)
 CTS_HASH       := $(call hash,-v $(PLACE_HASH) -s "Clock tree" flow/hooks/post_cts.tcl)
 ROUTE_HASH     := $(call hash,-v $(CTS_HASH) -s Routing -s Reports flow/hooks/layer_rc.tcl)
 
-.PHONY: synth floorplan place cts route early check-floorplan check-floorplan-bad chains scan-sim \
+.PHONY: synth floorplan place cts route report-place early check-floorplan check-floorplan-bad chains scan-sim \
   cases model-test bench test ci
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -110,7 +111,12 @@ bench:
 	signoff run signoff/qcmp.toml --only lock,design,bench --out build/signoff/bench
 
 test:
-	signoff run signoff/qcmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/test
+	signoff run signoff/qcmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test
 
 # Continuous integration: the RTL checks, then the flow through placement
 ci: model-test test check-floorplan check-floorplan-bad early
+
+# Slack, cell counts and SLVT share of the placed design
+report-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_stage.tcl \
+	  QCMP_DB=$(CURDIR)/$(BUILD)/placed.odb QCMP_SDC=$(RESULTS)/3_place.sdc

@@ -65,6 +65,7 @@ export PRE_RESIZE_TCL         = $(QCMP_HOOKS)/scan_enable_free.tcl
 export POST_RESIZE_TCL        = $(QCMP_HOOKS)/scan_enable_hold.tcl
 # Scan chains are stitched by location once the flops have places
 export POST_GLOBAL_PLACE_TCL  = $(QCMP_HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(QCMP_HOOKS)/connect_supplies.tcl
 
 # Clock tree
 # Port budgets follow the built tree, so timing repair runs in the hook after

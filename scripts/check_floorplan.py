@@ -246,32 +246,48 @@ report("scan pins", not floating, "SE and SI driven on every scan flop"
        if not floating else f"{len(floating)} scan flops with SE or SI open, e.g. {floating[0]}")
 
 # Trace the scan chains from scan_in to scan_out
+def scan_successors(net):
+    """Scan inputs reached from a net through buffers and inverters."""
+    found = []
+    pending = [net]
+    visited = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if (master.startswith("SDF") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
+                found.append(inst)
+            elif re.match(r"(BUF|INV|HB)", master) and iterm.isInputSignal():
+                pending.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+    return found, visited
+
+
 chain_lengths = []
 broken = []
 for index in range(16):
     port = block.findBTerm(f"scan_in[{index}]")
     net = port.getNet() if port else None
     length = 0
+    ends = False
     seen = set()
     while net is not None:
-        successor = None
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            if (master.startswith("SDF") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
-                successor = iterm.getInst()
-                break
-            if master.startswith("BUF") and pin == "A" and not iterm.getInst().getName() in seen:
-                successor = iterm.getInst()
-                break
-        if successor is None or successor.getName() in seen:
+        successors, nets = scan_successors(net)
+        if any(bterm.getName() == f"scan_out[{index}]" for name in nets
+               for bterm in block.findNet(name).getBTerms()):
+            ends = True
+        if len(successors) != 1 or successors[0].getName() in seen:
             break
-        seen.add(successor.getName())
-        if successor.getMaster().getName().startswith("SDF"):
+        element = successors[0]
+        seen.add(element.getName())
+        if element.getMaster().getName().startswith("SDF"):
             length += 1
-        output = [iterm for iterm in successor.getITerms() if iterm.isOutputSignal()]
+        output = [iterm for iterm in element.getITerms() if iterm.isOutputSignal()]
         net = output[0].getNet() if output else None
-    ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
     if not ends:
         broken.append(index)
     chain_lengths.append(length)

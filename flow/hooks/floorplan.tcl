@@ -83,14 +83,16 @@ puts [format "floorplan: die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, 
 puts [format "floorplan: utilization at start %.2f%% (target %.0f%%)" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
 
-# Keep the clock roots as drawn
-# The delay lines are plain buffers to the resizer, and remove_buffers ahead
+# Keep the shift delay lines as drawn
+# The delay cells are plain buffers to the resizer, and remove_buffers ahead
 # of global placement strips them, which would take the stagger out of shift.
+# The root muxes stay free, because scan_en reaches them and its buffer tree
+# cannot be built through a don't-touch load.
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_root_(g[0-3]|reg)/} [$inst getName]]} {
+  if {[regexp {^u_root_g[1-3]/g_delayed\.g_stage} [$inst getName]]} {
     $inst setDoNotTouch 1
     incr kept
   }
 }
-puts "floorplan: $kept clock root cells kept as drawn"
+puts "floorplan: $kept delay cells kept as drawn"

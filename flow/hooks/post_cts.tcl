@@ -6,9 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(QCMP_FUNC_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize the new cells
+# Repair setup and hold, then legalize and power the new cells
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
