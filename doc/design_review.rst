@@ -9,8 +9,8 @@ later, S1 to S3. Every fix below is in the specification or in *Quanzhou-CMP
 interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
-status column says how far each case is covered, and it will be updated with
-the results.
+status column gives the result of the last run of each test, at commit 707e13e
+for the bench.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ the results.
        in the interface.
      - bench run ``tombstones``: stacked fragments over several stripes,
        a fragment of ``SNAP_DEPTH`` + 1 entries, against the model
-     - test written, not yet run
+     - passes in bench run ``tombstones``
    * - R2
      - high
      - Job 1 loads 300 entries and job 2 loads 100. A key of job 2 inside job
@@ -49,8 +49,8 @@ the results.
        is stored.
      - bench run ``tombstones`` (a long list, then a shorter one in the next
        job), gate-level runs that start from random memory contents
-     - test written, not yet run. The gate-level runs come with the
-       netlists.
+     - passes in bench run ``tombstones`` on the RTL. The gate-level runs from
+       random memory contents come with the netlists and are not yet made.
    * - R3
      - high
      - At TT with D = 0.8 ns, ``scan_en`` reaches the roots about 4.1 ns
@@ -64,8 +64,10 @@ the results.
        analysis, with the protocol as the reason.
      - scan shift simulation on the final netlist: load, capture and unload
        under the protocol, every group shifting exactly the chain length
-     - open: covered by the scan shift simulation and the whole sign-off run,
-       not yet run
+     - open. The scan shift simulation passed on a placed netlist in a scratch
+       run, with every group shifting exactly the chain length, and failed as
+       it must with the protocol broken (848 edges in g1 to g3). It has not yet
+       run on the final netlist, and the whole sign-off run is not yet made.
    * - R4
      - high
      - ``rst_n`` falls before edge e1 and the synchronized reset asserts
@@ -79,7 +81,7 @@ the results.
      - bench runs ``reset_core``, ``reset_reg`` and ``reset_both``: each reset
        alone and both together in mid-traffic, a beat offered in every cycle
        around the reset edge, an access in the first cycle after each reset
-     - test written, not yet run
+     - passes in bench runs ``reset_core``, ``reset_reg`` and ``reset_both``
    * - R5
      - high
      - With the port registers spread over four staggered groups, their mean
@@ -92,8 +94,8 @@ the results.
        30 ps of their mean arrival at every corner.
      - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
        electrical), the skew script for the port-register spread
-     - open: covered by the scan shift simulation and the whole sign-off run,
-       not yet run
+     - open: every port register is in g0 in the RTL. The whole sign-off run is
+       not yet made.
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF
@@ -107,8 +109,10 @@ the results.
        forced off) are excluded in ``shift``, each with its reason.
      - ``signoff run --early``, the whole sign-off run's slack in ``shift``,
        the scan shift simulation (functional inputs have no effect in shift)
-     - open: covered by ``signoff run --early``, the scan shift simulation
-       and the whole sign-off run, not yet run
+     - open: the shift constraints carry the three exclusions, and ``signoff
+       run --early`` passes on the placed database. The scan shift simulation
+       saw no effect of the functional inputs in shift in a scratch run. The
+       whole sign-off run is not yet made.
    * - R7
      - medium
      - Every root gave ``clk`` in functional mode. The register port, placed
@@ -119,8 +123,9 @@ the results.
        current. The crossing has its constraints in every mode.
      - the sign-off crossings check in every mode, the scan shift simulation
        through chains that pass ``qcmp_regs``
-     - open: covered by the scan shift simulation and the whole sign-off run,
-       not yet run
+     - open: the fifth root and the crossing entries are in place, and the
+       chains through ``qcmp_regs`` shifted in the scratch scan simulation. The
+       sign-off crossings check is not yet run.
    * - R8
      - medium
      - Each SRAM draws about 2.9 mW when clocked (1.345 pJ an edge at
@@ -133,8 +138,8 @@ the results.
        under this row.
      - the floorplan-stage IR estimate, ``make check-floorplan``, the
        sign-off ir check
-     - test written, not yet run. The ir check comes with the whole sign-off
-       run.
+     - open: the floorplan-stage estimate for the SRAM row alone is 0.85% per
+       rail (run place-r6). The ir check comes with the whole sign-off run.
    * - R9
      - low
      - With every node reset to a sentinel that loses every compare,
@@ -144,7 +149,7 @@ the results.
        seven fill winners are discarded.
      - bench run ``edges``: each run's first record is the global minimum in
        turn
-     - test written, not yet run
+     - passes in bench run ``edges``
    * - R10
      - low
      - Run 0 ends with a@10 put and b@5, which [b,c)@9 covers. Beat 1 of a
@@ -154,14 +159,15 @@ the results.
        1 until the next record or the marker arrives.
      - bench run ``edges``: jobs whose last records are shadowed, folded or
        covered
-     - test written, not yet run
+     - passes in bench run ``edges``
    * - R11
      - low
      - 1,310 south pins at three M5 tracks (144 nm) span 188.6 um of a 190 um
        edge and leave no room for a corner keep-out.
      - Two tracks (96 nm), 125.8 um.
      - floorplan stage, ``make check-floorplan`` (pin sides, order and span)
-     - test written, not yet run
+     - passes in ``make check-floorplan`` (run place-r7: span 125.66 um, corner
+       keep-outs of 35.8 um)
    * - R12
      - low
      - A run whose mask bit is set but which has no records never sends
@@ -172,7 +178,7 @@ the results.
        tombstones to be left disabled for an empty list.
      - bench run ``edges``: masked runs, tombstones disabled, a watchdog that
        fails on a hang
-     - test written, not yet run
+     - passes in bench run ``edges``
    * - S1
      - high
      - The power grid assumed VDD bumps on a 50 um pitch and VSS bumps on
@@ -186,8 +192,10 @@ the results.
        spacing are sized for them.
      - the power grid script and the floorplan-stage IR estimate, then the
        sign-off ir check and the shift IR script
-     - open: the floorplan-stage estimate is not yet run, the ir check and
-       the shift IR script come with the whole sign-off run
+     - open: the grid has one 50 um checkerboard of 6 VDD and 6 VSS points
+       (runs place-r6 and place-r7), and the floorplan estimate of the SRAM row
+       alone is 0.85% per rail. The ir check and the shift IR script are not
+       yet run.
    * - S2
      - high
      - A job can start while MBIST overwrites the tombstone SRAMs. March C-
@@ -199,7 +207,7 @@ the results.
        flagged (``MBIST_REFUSED``). Both orders are specified in the
        interface.
      - bench run ``registers``, both orders
-     - test written, not yet run
+     - passes in bench run ``registers`` (both orders)
    * - S3
      - medium
      - A core reset alone can change the read data while the register domain
@@ -212,4 +220,5 @@ the results.
        and no old request is carried out twice.
      - bench run ``reset_core``: a read whose acknowledge is in flight when
        ``rst_n`` asserts
-     - test written, not yet run
+     - passes in bench run ``reset_core``: every read acknowledged during a
+       core reset returned the value from before the reset

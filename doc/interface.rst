@@ -224,7 +224,7 @@ Records with equal key and sequence number in one run keep their order.
 Snapshots and stripes
 ---------------------
 
-The block holds ``SNAP_DEPTH`` snapshot registers (16 in this build; read
+The block holds ``SNAP_DEPTH`` snapshot registers (12 in this build; read
 ``CONFIG`` for the value) with one live bit each. The stripe of a sequence
 number q is the number of live snapshots s with s < q. It lies between 0 and
 ``SNAP_DEPTH``. The registers need not be sorted, and a snapshot that is not

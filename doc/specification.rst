@@ -87,7 +87,10 @@ registers and the checker's per-stripe table grow with the depth, which moves
 the size more than anything else. The first synthesis and placement count the
 cells, and ``SNAP_DEPTH`` is then set, between 8 and 32, to the value that
 comes nearest 50,000 placed cells. If you change ``SNAP_DEPTH``, only the
-snapshot unit and the checker change size.
+snapshot unit and the checker change size. At depth 16 the design placed
+52,169 cells (run place-r7). Unit synthesis of the snapshot unit and the
+checker gives about 490 cells for each step of depth, so depth 12 was taken,
+and its placed count is in the table of figures under *Floorplan and power*.
 
 Every unit clears its job state on the start pulse from ``qcmp_regs``. With
 tombstones enabled the checker first takes the list, and the tree starts

@@ -891,7 +891,7 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the bench's vector files")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                       "tests", "cases"))
-    parser.add_argument("--snap-depth", type=int, default=16)
+    parser.add_argument("--snap-depth", type=int, default=12)
     arguments = parser.parse_args()
     depth = arguments.snap_depth
     if not 8 <= depth <= 32:

@@ -1,6 +1,6 @@
 // Quanzhou-CMP merge engine
 module qcmp #(
-  parameter int SNAP_DEPTH = 16
+  parameter int SNAP_DEPTH = 12
 ) (
   // Core clock and reset
   input  logic         clk,

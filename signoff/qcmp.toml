@@ -43,3 +43,29 @@ name = ["clk", "rst_n", "test_clk", "test_mode", "scan_en", "scan_in*", "scan_ou
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# register port crossing, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_req", "u_regs.core_ack"]
+modes = ["func"]
+reason = "four-phase request and acknowledge, each through a two-flop qcmp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.core_rdata"]
+modes = ["func"]
+reason = "held stable by the handshake; the core reads them after the synchronized request and the register domain captures read data on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two plain flops in its own domain"
+
+# test modes run every register on test_clk or its delayed copies
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "u_regs.cross_req", "u_regs.core_ack", "u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.core_rdata"]
+modes = ["shift", "capture"]
+reason = "in test modes both domains run on test_clk through the roots, and the scan shift simulation checks the chains through qcmp_regs"

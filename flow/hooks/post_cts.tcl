@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Repair setup and hold, then legalize and power the new cells
 repair_timing_helper
 detailed_placement
-global_connect
+source $::env(QCMP_HOOKS)/connect_supplies.tcl
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

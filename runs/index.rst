@@ -1,0 +1,103 @@
+Runs
+====
+
+Every run of the flow that decided something, newest first. Slack is at the
+slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
+says otherwise. Overflow is global-route overflow, and DRC is the router's
+count. A dash means that the run did not reach the stage that gives the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+     - Record
+   * - place-r7
+     - 3c2bc2f
+     - detailed placement
+     - +128.6
+     - 0
+     - +6.0
+     - -
+     - -
+     - 15,987
+     - 52,169
+     - place-r7.rst
+   * - place-r6
+     - working tree
+     - detailed placement
+     - +58.9
+     - 0
+     - +6.0
+     - -
+     - -
+     - -
+     - 52,096
+     - place-r1-r6.rst
+   * - place-r5
+     - working tree
+     - global route (trial)
+     - +81.5
+     - 0
+     - +3.7
+     - 0
+     - -
+     - -
+     - 52,113
+     - place-r1-r6.rst
+   * - place-r3
+     - working tree
+     - detailed placement
+     - +85.9
+     - 0
+     - +3.5
+     - -
+     - -
+     - -
+     - 52,015
+     - place-r1-r6.rst
+   * - place-r2
+     - working tree
+     - detailed placement
+     - -100.8
+     - -16,416
+     - +6.1
+     - -
+     - -
+     - -
+     - 51,288
+     - place-r1-r6.rst
+   * - place-r1
+     - working tree
+     - detailed placement
+     - -78.9
+     - -688
+     - +4.3
+     - -
+     - -
+     - -
+     - 52,546
+     - place-r1-r6.rst
+
+Bench, coverage and mutant figures come from ``make test`` (the sign-off
+command with ``--only lock,design,bench,coverage,mutants``) at commit 707e13e:
+12 of 12 runs pass, ``record_interval_cycles`` 2.0, 29 of 30 mutants caught
+over all modules and 18 of 20 in control logic, 99.8% of lines and 99.4% of
+branches covered.
+
+``SNAP_DEPTH`` is 16. At that depth place-r7 synthesized 50,682 cells and
+placed 52,169, 4.3% over the estimate of 50,000. The checker and snapshot
+unit synthesize to 21,560 cells together at depth 16 and 29,370 at depth 32
+(unit synthesis, not a flow run), so depth 8 would take roughly 4,000 cells
+off and land about 4% below the estimate, and depth 32 about 15% above it. At
+depth 32 the tagger also missed its timing margin in unit synthesis (67 ps of
+slack against about 150 ps). Depth 16 comes nearest, so it stays.
