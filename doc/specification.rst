@@ -561,29 +561,29 @@ by the starting utilization of 0.53. The die has an aspect ratio of about
    * - core at 1.3:1
      - 188.7 um x 145.2 um, so about 190 um x 145 um (estimate)
 
-The synthesized figures will replace this estimate. They come from the first
-synthesis run, which has not been made, so the table below is not filled yet.
+The synthesized figures replace this estimate. They come from run place-r8
+(commit 24c0e27), which is described in the runs folder.
 
-.. list-table:: Figures from run <name>
+.. list-table:: Figures from run place-r8
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Figure
    * - ``SNAP_DEPTH``
-     - not filled yet
+     - 12
    * - synthesized cells
-     - not filled yet
+     - 48,355
    * - flops
-     - not filled yet
+     - 13,182
    * - cell area, flops at scan size
-     - not filled yet
-   * - core area at 0.53
-     - not filled yet
+     - 8,146.9 um2
+   * - core area at 0.53, with the SRAMs
+     - 28,620 um2
    * - core width x height
-     - not filled yet
-   * - placed cells
-     - not filled yet
+     - 193.428 um x 147.960 um (die 195.588 um x 150.120 um)
+   * - placed cells, without taps, end cells and SRAMs
+     - 50,106
 
 Pins
 ~~~~

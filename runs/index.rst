@@ -21,6 +21,28 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - place-r8
+     - 24c0e27
+     - detailed placement
+     - +64.0
+     - 0
+     - +6.0
+     - -
+     - -
+     - 15,647
+     - 50,106
+     - place-r8.rst
+   * - cts-r1
+     - 3c2bc2f
+     - clock tree (failed in hold repair)
+     - -
+     - -
+     - -83.9
+     - -
+     - -
+     - -
+     - -
+     - cts-r1.rst
    * - place-r7
      - 3c2bc2f
      - detailed placement
@@ -94,10 +116,9 @@ command with ``--only lock,design,bench,coverage,mutants``) at commit 707e13e:
 over all modules and 18 of 20 in control logic, 99.8% of lines and 99.4% of
 branches covered.
 
-``SNAP_DEPTH`` is 16. At that depth place-r7 synthesized 50,682 cells and
-placed 52,169, 4.3% over the estimate of 50,000. The checker and snapshot
-unit synthesize to 21,560 cells together at depth 16 and 29,370 at depth 32
-(unit synthesis, not a flow run), so depth 8 would take roughly 4,000 cells
-off and land about 4% below the estimate, and depth 32 about 15% above it. At
-depth 32 the tagger also missed its timing margin in unit synthesis (67 ps of
-slack against about 150 ps). Depth 16 comes nearest, so it stays.
+``SNAP_DEPTH`` is 12. At depth 16, place-r7 placed 52,169 cells, 4.3% over
+the estimate of 50,000. The checker and snapshot unit synthesize to 21,560
+cells together at depth 16 and 29,370 at depth 32 (unit synthesis, not a flow
+run), about 490 cells a step of depth. Depth 12 placed 50,106 cells in
+place-r8, 0.2% over the estimate. At depth 32 the tagger also missed its
+timing margin in unit synthesis (67 ps of slack against about 150 ps).

@@ -9,35 +9,38 @@ block is one flat ASAP7 level, `qcmp`, at 0.9375 ns (1066.7 MHz), with ten
 256x64 SRAMs, full scan on four staggered shift-clock groups, MBIST and clock
 gating.
 
-![Placed block, run place-r7](runs/place-r7.png)
+![Placed block, run place-r8](runs/place-r8.png)
 
-The picture shows the placed block of run place-r7: the SRAM row along the
-north edge in mirrored pairs, the logic below it, and the 1,310 south pins of
-the run, tombstone and output ports.
+The picture shows the placement density of run place-r8 (195.6 um x 150.1 um):
+the row of ten SRAMs along the north edge in mirrored pairs, with their pin
+channels between the pairs, and the logic below them, densest over the south
+band where the 1,310 pins of the run, tombstone and output ports lie.
 
-**Status: not signed off.** The design is placed at full size. Clock tree,
-routing, GDS and the whole sign-off run are not done yet, so no layout,
-timing-with-parasitics, IR or DRC/LVS figure exists. The open items are listed
-in `signoff/pending`.
+**Status: not signed off.** The design is placed at full size with its scan
+chains stitched. The first clock tree run failed in hold repair because the
+group roots and gated branches were not balanced (`runs/cts-r1.rst`), so
+routing, GDS and the whole sign-off run are not done yet, and no routed
+timing, IR or DRC/LVS figure exists. The RTL is not frozen. The open items
+are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | bench, see `runs/index.rst` |
-| Bench runs on the RTL | all pass | 12 of 12 | bench |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | mutants |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | coverage |
-| Placed cells | about 50,000 | PLACED_CELLS | place-r7 |
-| Setup slack, func, SS, after placement | at least -47 ps (placement target) | WNS_R7 | place-r7 |
-| Hold slack, func, after placement | at least 0 | HOLD_R7 | place-r7 |
-| Starting utilization | 53% | UTIL_R7 | place-r7 |
-| Aspect ratio, long side south | 1.3:1 | ASPECT_R7 | place-r7 |
-| SLVT share | at most 25% | SLVT_R7 | place-r7 |
-| Scan chains balanced | 16 within 5% | CHAINS_R7 | place-r7 |
+| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | `make test`, 24c0e27 |
+| Bench runs on the RTL | all pass | 12 of 12 | `make test`, 24c0e27 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `make test`, 24c0e27 |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | `make test`, 24c0e27 |
+| Placed cells (`SNAP_DEPTH` 12) | about 50,000 | 50,106 | place-r8, 24c0e27 |
+| Setup slack, func, SS, after placement, ideal clocks | at least -47 ps (placement target) | +64.0 ps | place-r8, 24c0e27 |
+| Hold slack, func, FF, after placement, ideal clocks | at least 0 | +6.0 ps | place-r8, 24c0e27 |
+| Starting utilization | 53% | 53.0% | place-r8, 24c0e27 |
+| Aspect ratio, long side south | 1.3:1 | 1.303 | place-r8, 24c0e27 |
+| SLVT share | at most 25% | 19.7% (placed) | place-r8, 24c0e27 |
+| Scan chains balanced | 16 within 5% | 823 to 824 flops | place-r8, 24c0e27 |
 | Setup and hold, every mode, SS and FF | 0 ps | not measured | |
 | Skew, `clk` and each shift group | 80 ps | not measured | |
-| Static IR, functional at peak | 2.4% per rail | not measured (SRAM row alone: 0.85%, estimate) | place-r6 |
+| Static IR, functional at peak | 2.4% per rail | not measured (SRAM row alone at the floorplan: 0.83%, estimate) | place-r8, 24c0e27 |
 | Static IR, shift | 3% per rail | not measured | |
 
 The runs, their figures and what each decided are in `runs/`.
