@@ -29,7 +29,7 @@ CTS_HASH       := $(call hash,-v $(PLACE_HASH) -s "Clock tree" flow/hooks/post_c
 ROUTE_HASH     := $(call hash,-v $(CTS_HASH) -s Routing -s Reports flow/hooks/layer_rc.tcl)
 
 .PHONY: synth floorplan place cts route report-place early check-floorplan check-floorplan-bad chains scan-sim \
-  cases model-test bench test ci
+  cases model-test four-state bench test ci
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -106,6 +106,11 @@ model-test:
 cases:
 	python3 model/gen_cases.py --out tests/cases
 
+# Four-state simulation: no control output unknown after reset
+four-state:
+	scripts/four_state/run.sh
+	! scripts/four_state/run.sh +skip_reset > build/four_state/skip_reset.log
+
 # Bench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/qcmp.toml --only lock,design,bench --out build/signoff/bench
@@ -114,7 +119,7 @@ test:
 	signoff run signoff/qcmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test
 
 # Continuous integration: the RTL checks, then the flow through placement
-ci: model-test test check-floorplan check-floorplan-bad early
+ci: model-test four-state test check-floorplan check-floorplan-bad early
 
 # Slack, cell counts and SLVT share of the placed design
 report-place: place

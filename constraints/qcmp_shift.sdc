@@ -59,7 +59,10 @@ set_output_delay {*}$register -min 0 $register_outputs
 # the kit's scan flops keep a D check that does not depend on SE. Functional
 # paths between groups that are one to three steps of D apart could not be
 # padded for hold without breaking functional setup. A netlist from before the
-# scan swap has no scan flops, and then nothing is cut.
+# scan swap has no scan flops, and then nothing is cut. The scan shift
+# simulation (scripts/scan_sim) stands as the check of all three cuts in this
+# file: it toggles every functional input during shift and fails if the
+# unload changes.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
 if {[llength $scan_flops]} {
     set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]

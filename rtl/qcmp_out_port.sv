@@ -143,6 +143,8 @@ module qcmp_out_port (
 
   assign out_data = out_data_q;
   assign out_valid = out_valid_q & ~rst;
-  assign out_last = out_last_q;
+  // Gate last with valid, so that it is known once reset has acted even
+  // though its register has no reset
+  assign out_last = out_last_q & out_valid;
 
 endmodule

@@ -51,7 +51,9 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's self-test, the sign-off checks on the RTL
+It runs the reference model's self-test, the four-state reset simulation in
+Icarus (once as is and once without reset, which must fail), the sign-off
+checks on the RTL
 (lock, design, bench, coverage and mutants), the flow through detailed
 placement, the floorplan and scan check (once on the design and once on a bad
 settings file, which must fail) and `signoff run --early` on the placed
@@ -60,6 +62,7 @@ database. Other targets:
 | Target | What it does |
 | --- | --- |
 | `make cases` | regenerates `tests/cases/*.hex` from the reference model |
+| `make four-state` | Icarus simulation in which no control output may be unknown after reset |
 | `make bench` | the bench on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
 | `make cts`, `make route` | clock tree, routing and the final views (not yet run to completion) |
