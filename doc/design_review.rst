@@ -9,7 +9,7 @@ later, S1 to S3. Every fix below is in the specification or in *Quanzhou-CMP
 interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
-status column gives the result of the last run of each test, at commit 707e13e
+status column gives the result of the last run of each test, at commit 59e35ac
 for the bench.
 
 .. list-table::

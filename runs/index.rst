@@ -111,7 +111,7 @@ figure.
      - place-r1-r6.rst
 
 Bench, coverage and mutant figures come from ``make test`` (the sign-off
-command with ``--only lock,design,bench,coverage,mutants``) at commit 707e13e:
+command with ``--only lock,design,bench,coverage,mutants``) at commit 59e35ac:
 12 of 12 runs pass, ``record_interval_cycles`` 2.0, 29 of 30 mutants caught
 over all modules and 18 of 20 in control logic, 99.8% of lines and 99.4% of
 branches covered.

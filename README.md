@@ -27,10 +27,11 @@ are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | `make test`, 24c0e27 |
-| Bench runs on the RTL | all pass | 12 of 12 | `make test`, 24c0e27 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `make test`, 24c0e27 |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | `make test`, 24c0e27 |
+| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | `make test`, 59e35ac |
+| Bench runs on the RTL | all pass | 12 of 12 | `make test`, 59e35ac |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `make test`, 59e35ac |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | `make test`, 59e35ac |
+| No control output unknown after reset (Icarus) | required | passes | `make four-state`, 59e35ac |
 | Placed cells (`SNAP_DEPTH` 12) | about 50,000 | 50,106 | place-r8, 24c0e27 |
 | Setup slack, func, SS, after placement, ideal clocks | at least -47 ps (placement target) | +64.0 ps | place-r8, 24c0e27 |
 | Hold slack, func, FF, after placement, ideal clocks | at least 0 | +6.0 ps | place-r8, 24c0e27 |
