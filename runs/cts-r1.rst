@@ -53,3 +53,27 @@ with the registers that they serve (the tree builder's ``-clk_nets`` list and
 the closing notes on gated branches). The SRAM clock pins are taken off
 before the tree and joined to the g2 register tree after it. No figure of
 this run goes into the README.
+
+Probe on place-r8
+-----------------
+
+To see the tree itself, the clock tree step was repeated by hand on the
+placed database of place-r8 (``clock_tree_synthesis -sink_clustering_enable
+-repair_clock_nets`` as the flow runs it, then the functional SDC read again
+with the tree built), without any repair. It is a scratch probe, not a flow
+run. At the slow corner the ``clk`` tree reaches its registers between 460
+and 669 ps (209 ps of skew against the 80 ps limit), with the longest
+branches on the gated tombstone pin registers of g0:
+
+.. code-block:: text
+
+   460.30         network latency u_tomb_check/next_end[101]$_DFF_P_/CLK
+           669.37 network latency u_tomb_check/pin_data[45]$_DFF_P_/CLK
+   worst slack min -134.70
+
+The worst hold path runs from ``tomb_data[14]`` into
+``u_tomb_check/pin_data[14]``. Its input delay counts from a port register
+that the clock reaches at 314 ps, while the pin register itself is reached
+much later, so the port registers are far outside the 30 ps window around
+their mean. The next clock tree run must therefore also balance the g0 port
+registers, gated or not, against each other.
