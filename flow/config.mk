@@ -66,6 +66,9 @@ export POST_RESIZE_TCL        = $(QCMP_HOOKS)/scan_enable_hold.tcl
 # Scan chains are stitched by location once the flops have places
 export POST_GLOBAL_PLACE_TCL  = $(QCMP_HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(QCMP_HOOKS)/connect_supplies.tcl
+# Long nets to the SRAM pins came out of routing 17% over the slew limit of
+# their placement estimate, so design repair keeps 20% in hand.
+export SLEW_MARGIN            = 20
 
 # Clock tree
 # The tree builder gives each root and each clock gate a tree of its own, and
@@ -80,7 +83,9 @@ export QCMP_PAD_STEP          = 35
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(QCMP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# Extraction cost the checker's worst paths about 20 ps against the flow's
+# estimate after global route.
+export SETUP_SLACK_MARGIN     = 20
 
 # Routing
 # The SRAM has no GDS in the kit, so the stream keeps its abstract cell empty.
@@ -88,6 +93,13 @@ export SETUP_SLACK_MARGIN     = 0
 # flow's metrics reports do not end.
 export GDS_ALLOW_EMPTY     = fakeram_256x64
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# flow/eco.tcl repairs the routed database against extracted wires, so the
+# margins are small.
+export QCMP_ECO_SLEW_MARGIN  = 5
+export QCMP_ECO_SETUP_MARGIN = 5
+export QCMP_ECO_HOLD_MARGIN  = 5
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(QCMP_HOOKS)/layer_rc.tcl

@@ -28,6 +28,15 @@ proc qcmp_overlaps {box rect} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+# Draw each pad as bars across the straps of its own supply. M9 may be at
+# most 2 um wide, so a solid pad breaks the width rule. Bars of the strap
+# width cross the straps and tie them together, and the middle bar runs
+# through the bump centre, where the feed point lies.
+set bar_width 1.6
+set bar_pitch 3.6
+set bars [expr {int(floor(($pad - $bar_width) / $bar_pitch)) + 1}]
+set straps_vertical [expr {[$m9 getDirection] eq "VERTICAL"}]
+
 # Clear the other supply's M9 straps and M8-M9 vias from under each pad,
 # 1 um beyond its edge (the spacing of wide M9), then draw the pad over the
 # straps of its own supply
@@ -73,11 +82,20 @@ foreach bump $bumps {
     }
   }
   set own [lindex [[$block findNet $name] getSWires] 0]
-  odb::dbSBox_create $own $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
-    [expr {$cx + $half}] [expr {$cy + $half}] STRIPE
+  for {set bar [expr {-($bars / 2)}]} {$bar <= $bars / 2} {incr bar} {
+    set low [expr {round(($bar * $bar_pitch - $bar_width / 2.0) * $dbu)}]
+    set high [expr {round(($bar * $bar_pitch + $bar_width / 2.0) * $dbu)}]
+    if {$straps_vertical} {
+      odb::dbSBox_create $own $m9 [expr {$cx - $half}] [expr {$cy + $low}] \
+        [expr {$cx + $half}] [expr {$cy + $high}] STRIPE
+    } else {
+      odb::dbSBox_create $own $m9 [expr {$cx + $low}] [expr {$cy - $half}] \
+        [expr {$cx + $high}] [expr {$cy + $half}] STRIPE
+    }
+  }
 }
-puts [format "bumps: %d x %d array at %.0f um pitch from (%.3f, %.3f), %.0f um M9 pads" \
-  $columns $rows $pitch $x0 $y0 $pad]
+puts [format "bumps: %d x %d array at %.0f um pitch from (%.3f, %.3f), %.0f um M9 pads of %d bars" \
+  $columns $rows $pitch $x0 $y0 $pad $bars]
 
 # Write the feed points: one source file a supply for the flow's own drop
 # analysis (x, y, size, volts), and the points in the form of the sign-off

@@ -11,6 +11,17 @@ namespace eval qcmp_clock {
   variable count 0
 }
 
+# Name a new pad buffer
+proc qcmp_clock::next_name {} {
+  variable block
+  variable count
+  incr count
+  while {[$block findInst "qcmp_clock_pad_$count"] ne "NULL"} {
+    incr count
+  }
+  return "qcmp_clock_pad_$count"
+}
+
 # Output pin of a cell that passes the clock on, or "" for a sink
 proc qcmp_clock::through_pin {inst} {
   if {![regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
@@ -141,9 +152,7 @@ proc qcmp_clock::all_sinks {roots} {
 proc qcmp_clock::insert {net loads cell at_driver} {
   variable block
   variable db
-  variable count
-  incr count
-  set name "qcmp_clock_pad_$count"
+  set name [next_name]
   set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
@@ -284,8 +293,54 @@ proc qcmp_clock::report_latest {roots count} {
   }
 }
 
-# Balance the sinks below a set of roots to their latest arrival
-proc qcmp_clock::balance {label roots threshold step tolerance rounds} {
+# Take out the buffers between a clock port and the roots
+# The tree builder pads the port net ahead of the roots to balance the trees
+# below them. test_clk enters the roots after that padding, so the groups
+# would be skewed in capture. Only the buffer next to the port stays, and the
+# balancing below puts the delay back under the roots.
+proc qcmp_clock::strip_feed {port} {
+  variable block
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set buffers {}
+  set roots {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend roots $iterm
+      }
+    }
+  }
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach inst $buffers {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+  }
+  puts "clock_balance: $port feeds [llength $roots] root pins from [$net getName], [llength $buffers] buffers taken out"
+}
+
+# Balance the sinks below a set of roots to their latest arrival, or to a
+# given target
+proc qcmp_clock::balance {label roots threshold step tolerance rounds {target ""}} {
   variable latest_memo
   variable chains
   variable limit
@@ -295,9 +350,11 @@ proc qcmp_clock::balance {label roots threshold step tolerance rounds} {
   measure
   array unset latest_memo
   summary $label $roots
-  set target -1e9
-  foreach root $roots {
-    set target [expr {max($target, [latest $root])}]
+  if {$target eq ""} {
+    set target -1e9
+    foreach root $roots {
+      set target [expr {max($target, [latest $root])}]
+    }
   }
   for {set round 1} {$round <= $rounds} {incr round} {
     set chains {}
@@ -335,6 +392,7 @@ proc qcmp_clock::balance {label roots threshold step tolerance rounds} {
     }
     summary $label $roots
   }
+  return $target
 }
 
 # Hang the SRAM clock pins on the g2 register tree
@@ -388,8 +446,7 @@ proc qcmp_clock::connect_srams {pins root levels} {
     } else {
       set bx [expr {[$box xMax] + 2 * $dbu}]
     }
-    incr count
-    set name "qcmp_clock_pad_$count"
+    set name [next_name]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] $name]
     set out [odb::dbNet_create $block "${name}_net"]
     $out setSigType CLOCK

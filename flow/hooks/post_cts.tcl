@@ -8,19 +8,27 @@ estimate_parasitics -placement
 
 # Hang the SRAMs on the g2 tree and balance both clocks
 source $::env(QCMP_HOOKS)/clock_balance.tcl
+qcmp_clock::strip_feed clk
+qcmp_clock::strip_feed reg_clk
+estimate_parasitics -placement
 qcmp_clock::connect_srams $::qcmp_sram_clock_pins [qcmp_clock::root_net u_root_g2/u_mode_mux] $::env(QCMP_SRAM_CLOCK_LEVELS)
 estimate_parasitics -placement
 set clock_roots {}
 foreach group {0 1 2 3} {
   lappend clock_roots [qcmp_clock::root_net u_root_g$group/u_mode_mux]
 }
-qcmp_clock::balance clk $clock_roots $::env(QCMP_PAD_THRESHOLD) $::env(QCMP_PAD_STEP) 4 12
-qcmp_clock::balance reg_clk [list [qcmp_clock::root_net u_root_reg/u_mode_mux]] $::env(QCMP_PAD_THRESHOLD) $::env(QCMP_PAD_STEP) 4 12
+set clock_target [qcmp_clock::balance clk $clock_roots $::env(QCMP_PAD_THRESHOLD) $::env(QCMP_PAD_STEP) 4 12]
+
+# Delay the register domain to the same target. Capture clocks both domains
+# from test_clk, so an early register tree breaks hold into the core.
+qcmp_clock::balance reg_clk [list [qcmp_clock::root_net u_root_reg/u_mode_mux]] $::env(QCMP_PAD_THRESHOLD) $::env(QCMP_PAD_STEP) 4 20 $clock_target
 qcmp_clock::walk_roots $clock_roots
 qcmp_clock::measure
 foreach group {0 1 2 3} {
   qcmp_clock::summary g$group [list [lindex $clock_roots $group]]
 }
+qcmp_clock::walk_roots [list [qcmp_clock::root_net u_root_reg/u_mode_mux]]
+qcmp_clock::summary reg [list [qcmp_clock::root_net u_root_reg/u_mode_mux]]
 detailed_placement
 source $::env(QCMP_HOOKS)/connect_supplies.tcl
 

@@ -453,3 +453,42 @@ puts [format "scan: %d chains, %d to %d flops, %d flops and %d latches stitched,
 if {$longest - $shortest > 1} {
   utl::error FLW 938 "chain lengths differ by [expr {$longest - $shortest}] flops"
 }
+
+# Buffer the test inputs at their pins
+# The flow buffers the ports before the chains exist, and it skips inputs
+# under case analysis, so scan_en and test_mode get their buffers here. Each
+# scan input also gets a hold cell, because the shift SDC lets scan_in change
+# at the mean clock arrival of g0 and the flow repairs hold in func only.
+proc qcmp_scan_buffer_port {block port masters} {
+  set db [ord::get_db]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set feed $net
+  set index 0
+  foreach master $masters {
+    set name "[string map {\[ _ \] {}} $port]_port_buffer_$index"
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $out
+    qcmp_scan_place $block $inst [expr {$x + 1.0 + $index}] $y
+    set feed $out
+    incr index
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $feed
+  }
+  puts "scan: $port buffered by [join $masters { and }] ahead of [llength $loads] loads"
+}
+
+qcmp_scan_buffer_port $block scan_en {BUFx2_ASAP7_75t_R}
+qcmp_scan_buffer_port $block test_mode {BUFx2_ASAP7_75t_R}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  qcmp_scan_buffer_port $block "scan_in\[$chain\]" {BUFx2_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
