@@ -5,6 +5,7 @@ NUM_CORES ?= 4
 BUILD     := build/qcmp
 WORK      := $(CURDIR)/$(BUILD)
 RESULTS   := $(WORK)/results/asap7/qcmp/base
+FINAL     := $(WORK)/results/asap7/qcmp/eco
 STAMPS    := $(BUILD)/stamps
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it
@@ -28,15 +29,18 @@ PLACE_HASH     := $(call hash,-v $(FLOORPLAN_HASH) -s Placement \
 CTS_HASH       := $(call hash,-v $(PLACE_HASH) -s "Clock tree" flow/hooks/pre_cts.tcl \
   flow/hooks/post_cts.tcl flow/hooks/clock_balance.tcl)
 ROUTE_HASH     := $(call hash,-v $(CTS_HASH) -s Routing -s Reports flow/hooks/layer_rc.tcl)
+ECO_HASH       := $(call hash,-v $(ROUTE_HASH) -s ECO flow/eco.tcl flow/eco_targets.tcl \
+  constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
-.PHONY: synth floorplan place cts route report-place early check-floorplan check-floorplan-bad chains scan-sim \
-  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final signoff views check-slvt-bad check-final func-ir-view picture
+.PHONY: synth floorplan place cts route eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
+  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views check-slvt-bad check-final func-ir-view picture
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 
 # Synthesize
 $(STAMPS)/synth.$(SYNTH_HASH):
@@ -70,11 +74,37 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	$(ORFS) do-cts
 	touch $@
 
-# Global and detailed routing, fill and the final views
+# Global and detailed routing, fill and the final report. The GDS is
+# streamed after the ECO.
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
-	rm -f $(STAMPS)/route.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.*
 	$(ORFS) clean_route clean_finish
-	$(ORFS) do-grt do-route do-finish do-gds
+	$(ORFS) do-route do-finish
+	touch $@
+
+# Timing ECO on the routed database: list the hold misses of the test
+# modes, repair against extracted wires, then route, report and stream the
+# result with the flow's own steps
+ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
+ECO_TARGETS := $(BUILD)/eco_targets
+
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco.*
+	rm -rf $(FINAL) $(ECO_TARGETS)
+	mkdir -p $(FINAL) $(ECO_TARGETS)
+	pids=""; for mode in capture shift; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_targets.tcl RUN_LOG_NAME_STEM=eco_targets_$$mode \
+	    QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=$$mode QCMP_SDC=$(CURDIR)/constraints/qcmp_$$mode.sdc \
+	    QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/$$mode.txt & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  QCMP_BASE_DB=$(RESULTS)/6_final.odb \
+	  "QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/capture.txt $(CURDIR)/$(ECO_TARGETS)/shift.txt"
+	if [ -f $(FINAL)/5_1_grt.odb ]; then \
+	  $(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	else \
+	  $(ORFS) do-gds && cp $(RESULTS)/6_final.* $(FINAL)/; \
+	fi
 	touch $@
 
 # Check constraints and taps before routing
@@ -137,19 +167,19 @@ skew: $(patsubst %,$(BUILD)/skew/%.txt,$(SKEW_RUNS))
 	cat $^
 
 # Measure again on every call, since the script and the SDCs may change
-$(BUILD)/skew/%.txt: $(STAMPS)/route.$(ROUTE_HASH) FORCE
+$(BUILD)/skew/%.txt: $(STAMPS)/eco.$(ECO_HASH) FORCE
 	mkdir -p $(@D)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$* \
-	  QCMP_DB=$(RESULTS)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*) \
 	  QCMP_SKEW_LIMIT=$(SKEW_LIMIT) QCMP_SKEW_REPORT=$(CURDIR)/$@.part
 	mv $@.part $@
 
 # Show that the skew check fails over a limit that the tree cannot meet
-skew-bad: $(STAMPS)/route.$(ROUTE_HASH)
+skew-bad: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/skew-bad
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_bad \
-	  QCMP_DB=$(RESULTS)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc \
 	  QCMP_MODE=func QCMP_CORNER=typ QCMP_SKEW_LIMIT=5 \
 	  QCMP_SKEW_REPORT=$(CURDIR)/$(BUILD)/skew-bad/func_typ.txt
 
@@ -159,20 +189,27 @@ check-slvt-bad: place
 	  --db $(BUILD)/placed.odb --config flow/config.mk --slvt-max 5 | grep "FAIL SLVT share"
 
 # Floorplan, scan and SLVT targets on the routed layout
-check-final: $(STAMPS)/route.$(ROUTE_HASH)
+check-final: $(STAMPS)/eco.$(ECO_HASH)
 	openroad -python -no_splash -exit -threads 1 scripts/check_floorplan.py \
-	  --db $(RESULTS)/6_final.odb --config flow/config.mk
+	  --db $(FINAL)/6_final.odb --config flow/config.mk
 
 # Chain view and scan shift simulation on the routed layout
-chains-final: $(STAMPS)/route.$(ROUTE_HASH)
-	QCMP_DB=$(RESULTS)/6_final.odb QCMP_CHAINS_VIEW=views/qcmp_chains.txt \
+chains-final: $(STAMPS)/eco.$(ECO_HASH)
+	QCMP_DB=$(FINAL)/6_final.odb QCMP_CHAINS_VIEW=views/qcmp_chains.txt \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/write_chains.tcl
 
 scan-sim-final: chains-final
-	python3 scripts/scan_sim/run.py --db $(RESULTS)/6_final.odb --chains views/qcmp_chains.txt
+	python3 scripts/scan_sim/run.py --db $(FINAL)/6_final.odb --chains views/qcmp_chains.txt
+
+# Show that the simulation fails on a broken chain and on SRAMs enabled in shift
+scan-sim-bad: chains-final
+	! python3 scripts/scan_sim/run.py --db $(FINAL)/6_final.odb --chains views/qcmp_chains.txt \
+	  --work $(BUILD)/scan_sim-chain --break-chain 3
+	! python3 scripts/scan_sim/run.py --db $(FINAL)/6_final.odb --chains views/qcmp_chains.txt \
+	  --work $(BUILD)/scan_sim-sram --force-sram-enable
 
 # Whole sign-off run and the project's own checks on the routed layout
-signoff: route check-final skew skew-bad shift-ir shift-ir-bad scan-sim-final
+signoff: eco check-final skew skew-bad shift-ir shift-ir-bad scan-sim-final
 	signoff run signoff/qcmp.toml; status=$$?; $(MAKE) --no-print-directory func-ir-view; exit $$status
 
 # Functional IR report of the last whole sign-off run, as a hand-off view
@@ -188,18 +225,18 @@ func-ir-view:
 # shift mode
 SHIFT_IR_LIMIT ?= 3
 
-shift-ir: $(STAMPS)/route.$(ROUTE_HASH)
+shift-ir: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/shift_ir
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir \
-	  QCMP_DB=$(RESULTS)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
 	  QCMP_SHIFT_IR_LIMIT=$(SHIFT_IR_LIMIT) QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir/report.txt
 	cp $(BUILD)/shift_ir/report.txt views/qcmp_shift_ir.txt
 
 # Show that the shift IR check fails under a limit that no grid can meet
-shift-ir-bad: $(STAMPS)/route.$(ROUTE_HASH)
+shift-ir-bad: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/shift_ir-bad
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir_bad \
-	  QCMP_DB=$(RESULTS)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
 	  QCMP_SHIFT_IR_LIMIT=0.01 QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir-bad/report.txt
 
 # Hand-off views: GDS, abstract, netlist, SPEF, and a timing model and SDC
@@ -208,24 +245,24 @@ VIEWS     := $(BUILD)/views
 VIEW_RUNS := $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 
 views: $(VIEWS)/qcmp.lef $(patsubst %,$(VIEWS)/qcmp_%.lib,$(VIEW_RUNS))
-	cp $(RESULTS)/6_final.gds $(VIEWS)/qcmp.gds
+	cp $(FINAL)/6_final.gds $(VIEWS)/qcmp.gds
 	cp constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc $(VIEWS)/
 	cp views/qcmp.pins views/qcmp_chains.txt $(VIEWS)/
 	ls -l $(VIEWS)
 
-$(VIEWS)/qcmp.lef: $(STAMPS)/route.$(ROUTE_HASH)
+$(VIEWS)/qcmp.lef: $(STAMPS)/eco.$(ECO_HASH)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views \
-	  QCMP_DB=$(RESULTS)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS)
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS)
 
-$(VIEWS)/qcmp_%.lib: $(STAMPS)/route.$(ROUTE_HASH)
+$(VIEWS)/qcmp_%.lib: $(STAMPS)/eco.$(ECO_HASH)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  QCMP_DB=$(RESULTS)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 	  QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*)
 
 # Layout picture of the routed block over its placement density
-picture: $(STAMPS)/route.$(ROUTE_HASH)
-	QCMP_DB=$(RESULTS)/6_final.odb QCMP_PNG=$(BUILD)/route.png QCMP_WIDTH=420 QT_QPA_PLATFORM=offscreen \
+picture: $(STAMPS)/eco.$(ECO_HASH)
+	QCMP_DB=$(FINAL)/6_final.odb QCMP_PNG=$(BUILD)/route.png QCMP_WIDTH=420 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash scripts/layout_picture.tcl
 
 FORCE:

@@ -320,6 +320,16 @@ taken off before the tree is built and each SRAM gets a buffer beside its
 pins, fed from a net a few levels above the nearest free g2 leaf, so that the
 balancing pads it like any register branch.
 
+The tree builder also balances the four ``clk`` roots by padding the net from
+the ``clk`` pin ahead of them. ``test_clk`` enters the roots after that
+padding, so in capture the groups would be apart by the padding each root
+received (up to 90 ps). The balancing step therefore takes out every buffer
+between the pin buffer and the roots first, and the delay is then put back
+below each root output, where both clocks pass. The register domain is padded
+the same way to the latest ``clk`` arrival. Its own clock is asynchronous in
+``func``, but in capture both domains run on ``test_clk``, and a register
+tree that arrives early would miss hold into the core.
+
 Resets
 ------
 

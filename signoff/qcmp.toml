@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/qcmp/results/asap7/qcmp/base/1_2_yosys.v"
-odb = "build/qcmp/results/asap7/qcmp/base/6_final.odb"
-gds = "build/qcmp/results/asap7/qcmp/base/6_final.gds"
+odb = "build/qcmp/results/asap7/qcmp/eco/6_final.odb"
+gds = "build/qcmp/results/asap7/qcmp/eco/6_final.gds"
 
 # timing modes
 [[mode]]

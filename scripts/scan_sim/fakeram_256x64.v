@@ -28,6 +28,27 @@ module fakeram_256x64 (
 
   always @(scan_bench.fill_memories) fill;
 
+  // Count the clock edges and accesses while scan_en is high. The shift SDC
+  // leaves the SRAM inputs untimed because scan_en forces the chip enable
+  // off, so no edge in shift may find it high or unknown.
+  integer shift_edges;
+  integer shift_accesses;
+  initial shift_edges = 0;
+  initial shift_accesses = 0;
+
+  always @(posedge clk) begin
+    if (scan_bench.scan_en !== 1'b0) begin
+      shift_edges = shift_edges + 1;
+      if (ce_in !== 1'b0) begin
+        shift_accesses = shift_accesses + 1;
+      end
+    end
+  end
+
+  always @(scan_bench.report_memories) begin
+    $fwrite(scan_bench.results, "sram %m %0d %0d\n", shift_edges, shift_accesses);
+  end
+
   // Read and write on the rising edge; the output holds while disabled
   always @(posedge clk) begin
     if (ce_in) begin

@@ -14,6 +14,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 SCAN_PORTS = {"test_clk", "test_mode", "scan_en", "scan_in"}
+SRAM_COUNT = 10
 
 
 def parse_chains(path):
@@ -182,6 +183,7 @@ def read_results(path, chain_count):
     outputs = []
     vectors = {}
     edges = {}
+    memories = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if fields[0] == "out":
@@ -191,7 +193,9 @@ def read_results(path, chain_count):
             vectors[fields[0] + " " + fields[1]] = [int(bit) if bit in "01" else None for bit in fields[2][::-1]]
         elif fields[0] == "edges":
             edges.setdefault(fields[1], {})[fields[2]] = int(fields[3])
-    return outputs, vectors, edges
+        elif fields[0] == "sram":
+            memories[fields[1]] = (int(fields[2]), int(fields[3]))
+    return outputs, vectors, edges, memories
 
 
 def find_length(inputs, outputs, start):
@@ -219,6 +223,8 @@ def main():
                         help="tie low the SI of the middle flop of CHAIN in a copy of the netlist")
     parser.add_argument("--no-protocol", action="store_true",
                         help="change scan_en 0.1 ns after a falling edge of test_clk, against the protocol")
+    parser.add_argument("--force-sram-enable", action="store_true",
+                        help="tie the chip enable of every SRAM high in a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stage-rise", default="55", help="rise delay of a delay-line stage in ps (TT)")
     parser.add_argument("--stage-fall", default="67.5", help="fall delay of a delay-line stage in ps (TT)")
@@ -255,6 +261,9 @@ def main():
         victim = chain["flops"][len(chain["flops"]) // 2]["name"]
         text = cut_scan_input(text, victim)
         print(f"scan_sim: chain {args.break_chain} cut at {victim}, SI tied low", flush=True)
+    if args.force_sram_enable:
+        text, count = re.subn(r"\.ce_in\([^)]*\)", ".ce_in(1'b1)", text)
+        print(f"scan_sim: chip enable tied high on {count} SRAMs", flush=True)
     (work / "qcmp.v").write_text(text)
 
     build_models(args.flow_home, work, args.clock_to_output, args.stage_rise, args.stage_fall)
@@ -283,7 +292,7 @@ def main():
     if simulation.wait() != 0 or not finished or not (work / "results.txt").exists():
         print("FAIL: scan shift simulation did not finish")
         return 1
-    outputs, vectors, edges = read_results(work / "results.txt", len(chains))
+    outputs, vectors, edges, memories = read_results(work / "results.txt", len(chains))
 
     passed = 0
     failed = 0
@@ -368,6 +377,13 @@ def main():
             report(all(count == expected for count in counts.values()),
                    f"{phase} edges: " + ", ".join(f"{net} {count}" for net, count in counts.items())
                    + f" (expected {expected} each)")
+
+    # No SRAM may be accessed in shift, since the shift SDC leaves its inputs untimed
+    shift_edges = min((edges for edges, _ in memories.values()), default=0)
+    accesses = sum(accesses for _, accesses in memories.values())
+    report(len(memories) == SRAM_COUNT and shift_edges > 0 and accesses == 0,
+           f"{len(memories)} SRAMs (expected {SRAM_COUNT}) clocked at least {shift_edges} times with scan_en high, "
+           f"{accesses} accesses")
 
     # Functional inputs toggled in the second pass must change nothing
     report(captures[1] == captures[2] and unloads[1] == unloads[2],

@@ -5,6 +5,7 @@ module scan_bench;
   localparam int PERIOD = 8000;
 
   event   fill_memories;
+  event   report_memories;
   integer results;
   integer word;
   bit     toggle;
@@ -115,6 +116,8 @@ module scan_bench;
     load_capture_unload(1);
     load_capture_unload(2);
 
+    -> report_memories;
+    #1;
     $fclose(results);
     $display("bench: done at %0t ps", $time);
     $fflush();

@@ -1,0 +1,63 @@
+# Hold misses of a test mode
+# The flow repairs hold in func only. This lists each endpoint that misses
+# hold in capture or shift, with the delay it needs at each corner, for the
+# ECO in flow/eco.tcl. Run through the flow's make (target run), with
+# QCMP_BASE_DB, QCMP_MODE, QCMP_SDC and QCMP_HOLD_TARGETS.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(QCMP_BASE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(QCMP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(QCMP_HOOKS)/layer_rc.tcl
+puts "eco_targets: $::env(QCMP_MODE) hold at $::env(CORNERS)"
+
+# Hold the root selects and the scan flops at shift instead of scan_en
+# With scan_en held at 1 the timer stops every clock at the clock gates, whose
+# CLK to GCLK arcs depend on SE, so the trees below them would carry no clock.
+if {$::env(QCMP_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins {u_root_*/*_mux/A2}]
+  set_case_analysis 0 [get_pins {u_root_*/*_mux/B2}]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+}
+
+# Extract the routed wires, with the platform's via resistances
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(QCMP_HOLD_TARGETS).spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+# Collect the delay each endpoint needs at each corner
+set margin $::env(QCMP_ECO_HOLD_MARGIN)
+set needs [dict create]
+foreach corner $::env(CORNERS) {
+  set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_full_name [get_property $path endpoint]]
+    set need [expr {$margin - [get_property $path slack]}]
+    dict set needs $pin $corner $need
+  }
+  puts "eco_targets: $::env(QCMP_MODE) at $corner, [llength $paths] endpoints under $margin ps of hold slack"
+}
+
+# Write one line an endpoint: pin and the delay needed at each corner
+set stream [open $::env(QCMP_HOLD_TARGETS) w]
+puts $stream "# Hold misses in $::env(QCMP_MODE), written by flow/eco_targets.tcl: pin, then ps needed at $::env(CORNERS)"
+dict for {pin corners} $needs {
+  set values {}
+  foreach corner $::env(CORNERS) {
+    lappend values [format %.1f [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : 0.0}]]
+  }
+  puts $stream "$pin [join $values { }]"
+}
+close $stream
+puts "eco_targets: [dict size $needs] endpoints written to $::env(QCMP_HOLD_TARGETS)"
