@@ -92,14 +92,14 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.*
 	rm -rf $(FINAL) $(ECO_TARGETS)
 	mkdir -p $(FINAL) $(ECO_TARGETS)
-	pids=""; for mode in capture shift; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_targets.tcl RUN_LOG_NAME_STEM=eco_targets_$$mode \
-	    QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=$$mode QCMP_SDC=$(CURDIR)/constraints/qcmp_$$mode.sdc \
-	    QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/$$mode.txt & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || exit 1; done
+	pids=""; for mode in capture shift; do for corner in slow fast; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_targets.tcl RUN_LOG_NAME_STEM=eco_targets_$${mode}_$$corner \
+	    CORNERS=$$corner QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=$$mode \
+	    QCMP_SDC=$(CURDIR)/constraints/qcmp_$$mode.sdc QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/$${mode}_$$corner.txt & \
+	  pids="$$pids $$!"; \
+	done; done; for pid in $$pids; do wait $$pid || exit 1; done
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  QCMP_BASE_DB=$(RESULTS)/6_final.odb \
-	  "QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/capture.txt $(CURDIR)/$(ECO_TARGETS)/shift.txt"
+	  QCMP_BASE_DB=$(RESULTS)/6_final.odb "QCMP_HOLD_TARGETS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.txt)"
 	if [ -f $(FINAL)/5_1_grt.odb ]; then \
 	  $(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
 	else \

@@ -96,7 +96,8 @@ export SKIP_REPORT_METRICS = 1
 
 # ECO
 # flow/eco.tcl repairs the routed database against extracted wires, so the
-# margins are small.
+# margins are small. Only a miss within them changes the layout, and the
+# routed database stands as it is when nothing does.
 export QCMP_ECO_SLEW_MARGIN  = 5
 export QCMP_ECO_SETUP_MARGIN = 5
 export QCMP_ECO_HOLD_MARGIN  = 5

@@ -44,7 +44,7 @@ remove_fillers
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_design -slew_margin $::env(QCMP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(QCMP_ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(QCMP_ECO_HOLD_MARGIN)
 
 # Delay the capture and shift hold misses at their endpoints
 # Functional repair cannot see these paths. Each endpoint gets hold cells on
@@ -61,13 +61,11 @@ set needs [dict create]
 foreach targets $::env(QCMP_HOLD_TARGETS) {
   set stream [open $targets]
   foreach line [split [read $stream] \n] {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$} $line -> pin_name need_slow need_fast]} {
-      if {[dict exists $needs $pin_name]} {
-        lassign [dict get $needs $pin_name] slow fast
-        set need_slow [expr {max($slow, $need_slow)}]
-        set need_fast [expr {max($fast, $need_fast)}]
-      }
-      dict set needs $pin_name [list $need_slow $need_fast]
+    if {[regexp {^(\S+)\s+(slow|fast)\s+(-?[0-9.]+)\s*$} $line -> pin_name corner need]} {
+      set pair [expr {[dict exists $needs $pin_name] ? [dict get $needs $pin_name] : {0.0 0.0}}]
+      set index [expr {$corner eq "slow" ? 0 : 1}]
+      lset pair $index [expr {max([lindex $pair $index], $need)}]
+      dict set needs $pin_name $pair
     }
   }
   close $stream

@@ -1,7 +1,10 @@
 # Hold misses of a test mode
 # The flow repairs hold in func only. This lists each endpoint that misses
-# hold in capture or shift, with the delay it needs at each corner, for the
-# ECO in flow/eco.tcl. Run through the flow's make (target run), with
+# hold in capture or shift, with the delay it needs, for the ECO in
+# flow/eco.tcl. Run it through the flow's make (target run) once for each
+# corner, with CORNERS naming that corner alone: with two corners loaded, the
+# generated group clocks mix their latencies and hold misses appear that the
+# sign-off timing, one corner at a time, does not see. Environment:
 # QCMP_BASE_DB, QCMP_MODE, QCMP_SDC and QCMP_HOLD_TARGETS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -49,15 +52,13 @@ foreach corner $::env(CORNERS) {
   puts "eco_targets: $::env(QCMP_MODE) at $corner, [llength $paths] endpoints under $margin ps of hold slack"
 }
 
-# Write one line an endpoint: pin and the delay needed at each corner
+# Write one line an endpoint: pin, corner and the delay needed there
 set stream [open $::env(QCMP_HOLD_TARGETS) w]
-puts $stream "# Hold misses in $::env(QCMP_MODE), written by flow/eco_targets.tcl: pin, then ps needed at $::env(CORNERS)"
+puts $stream "# Hold misses in $::env(QCMP_MODE), written by flow/eco_targets.tcl: pin, corner, ps needed"
 dict for {pin corners} $needs {
-  set values {}
-  foreach corner $::env(CORNERS) {
-    lappend values [format %.1f [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : 0.0}]]
+  dict for {corner need} $corners {
+    puts $stream [format "%s %s %.1f" $pin $corner $need]
   }
-  puts $stream "$pin [join $values { }]"
 }
 close $stream
 puts "eco_targets: [dict size $needs] endpoints written to $::env(QCMP_HOLD_TARGETS)"

@@ -2,10 +2,15 @@ include = ["signoff/qcmp.limits.toml", "views/qcmp.power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The routed layout is the ECO stage's result. -D variant=base reads the
+# layout before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/qcmp/results/asap7/qcmp/base/1_2_yosys.v"
-odb = "build/qcmp/results/asap7/qcmp/eco/6_final.odb"
-gds = "build/qcmp/results/asap7/qcmp/eco/6_final.gds"
+odb = "build/qcmp/results/asap7/qcmp/$variant/6_final.odb"
+gds = "build/qcmp/results/asap7/qcmp/$variant/6_final.gds"
 
 # timing modes
 [[mode]]
