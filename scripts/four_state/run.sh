@@ -2,7 +2,7 @@
 # Four-state reset simulation in Icarus
 # Usage: scripts/four_state/run.sh [+skip_reset]   (the plusarg must fail)
 set -e
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=${QCMP_FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$work"
 echo "four_state: compiling the RTL with the kit's cell models"
