@@ -169,6 +169,7 @@ skew: $(patsubst %,$(BUILD)/skew/%.txt,$(SKEW_RUNS))
 # Measure again on every call, since the script and the SDCs may change
 $(BUILD)/skew/%.txt: $(STAMPS)/eco.$(ECO_HASH) FORCE
 	mkdir -p $(@D)
+	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$* \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*) \

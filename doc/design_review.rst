@@ -10,7 +10,7 @@ interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
 status column gives the result of the last run of each test: the bench at
-commit 854f7d9, and the layout checks on run route-r1.
+commit 854f7d9, and the layout checks on run route-r2 before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ commit 854f7d9, and the layout checks on run route-r1.
      - bench run ``tombstones`` (a long list, then a shorter one in the next
        job), gate-level runs that start from random memory contents
      - passes in bench run ``tombstones`` on the RTL, and in the sign-off
-       gatesim check on the synthesized and the route-r1 netlists from three
+       gatesim check on the synthesized and the route-r2 netlists from three
        random starts and from all ones, which fill the memories too
    * - R3
      - high
@@ -65,7 +65,7 @@ commit 854f7d9, and the layout checks on run route-r1.
        analysis, with the protocol as the reason.
      - scan shift simulation on the final netlist: load, capture and unload
        under the protocol, every group shifting exactly the chain length
-     - passes in ``make scan-sim-final`` on the netlist of run route-r1: every
+     - passes in ``make scan-sim-final`` on the netlist of run route-r2: every
        group takes exactly 824 edges in each load and unload and one in each
        capture. With the protocol broken the simulation fails as it must (848
        edges in g1 to g3, placed netlist).
@@ -115,12 +115,13 @@ commit 854f7d9, and the layout checks on run route-r1.
        forced off) are excluded in ``shift``, each with its reason.
      - ``signoff run --early``, the whole sign-off run's slack in ``shift``,
        the scan shift simulation (functional inputs have no effect in shift)
-     - partly open. ``signoff run --early`` passes, and in the whole run of
-       route-r1 shift setup passes at every corner. Shift hold misses only at
-       the scan inputs into the chain head latches (-33.5 ps at SS, 7
-       endpoints), not on any excluded path. The scan shift simulation on the
-       route-r1 netlist passes with the functional inputs toggling during a
-       load.
+     - partly open. ``signoff run --early`` passes, and in the sign-off run
+       of route-r2 shift setup passes at every corner. Shift hold misses at
+       two scan inputs of the register domain (-35.2 ps at SS), not on any
+       excluded path. The scan shift simulation on the route-r2 netlist
+       passes with the functional inputs toggling during a load, and shows
+       the ten SRAMs clocked in shift and never accessed, which backs the
+       exclusion of their inputs.
    * - R7
      - medium
      - Every root gave ``clk`` in functional mode. The register port, placed
@@ -131,11 +132,9 @@ commit 854f7d9, and the layout checks on run route-r1.
        current. The crossing has its constraints in every mode.
      - the sign-off crossings check in every mode, the scan shift simulation
        through chains that pass ``qcmp_regs``
-     - passes: the sign-off crossings check on the route-r1 netlist in every
-       mode (``signoff run --only structure,crossings`` with the configuration
-       of b00ee34; the whole run before it failed on entries that named the
-       held write data wrongly and left ``scan_in`` unlisted), and the scan
-       shift simulation through the chains that pass ``qcmp_regs``
+     - passes: the sign-off crossings check on the route-r2 netlist in every
+       mode, and the scan shift simulation through the chains that pass
+       ``qcmp_regs``
    * - R8
      - medium
      - Each SRAM draws about 2.9 mW when clocked (1.345 pJ an edge at
@@ -148,9 +147,11 @@ commit 854f7d9, and the layout checks on run route-r1.
        under this row.
      - the floorplan-stage IR estimate, ``make check-floorplan``, the
        sign-off ir check
-     - passes in the sign-off ir check of route-r1: 1.95% on VDD and 1.77% on
-       VSS at the workload's power, against 2.4%. The floorplan estimate of
-       the SRAM row alone was 0.83% (place-r8).
+     - partly open. The sign-off ir check passed on route-r1 (1.95% on VDD
+       and 1.77% on VSS, limit 2.4%) and fails on route-r2 (2.85% and 2.67%),
+       whose bump pads are bars that feed fewer straps (S1). The worst drop
+       is at the SRAM clock buffers by the north edge. The floorplan estimate
+       of the SRAM row alone was 0.83% (place-r8).
    * - R9
      - low
      - With every node reset to a sentinel that loses every compare,
@@ -203,11 +204,12 @@ commit 854f7d9, and the layout checks on run route-r1.
        spacing are sized for them.
      - the power grid script and the floorplan-stage IR estimate, then the
        sign-off ir check and the shift IR script
-     - partly open. On route-r1, fed only at the 6 VDD and 6 VSS points of
-       the checkerboard, the sign-off ir check gives 1.95% and 1.77% (limit 2.4%),
-       and ``make shift-ir`` gives 0.98% in the worst shift window (limit 3%).
-       The 16 um M9 pads themselves break the kit's M9 width rule and must be
-       slotted (``signoff/pending``).
+     - partly open. The pads are now five 1.6 um bars each, and the kit's
+       M9 width rule passes on route-r2. Fed only at the 6 VDD and 6 VSS
+       points of the checkerboard, the sign-off ir check gives 2.85% and
+       2.67% (limit 2.4%, ``signoff/pending``), since the bars join fewer
+       straps than the solid pads of route-r1 (1.95% and 1.77%), and
+       ``make shift-ir`` gives 0.96% in the worst shift window (limit 3%).
    * - S2
      - high
      - A job can start while MBIST overwrites the tombstone SRAMs. March C-
