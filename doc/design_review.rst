@@ -95,13 +95,13 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        30 ps of their mean arrival at every corner.
      - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
        electrical), the skew script for the port-register spread
-     - partly open. On route-r1 every port register is in g0, and in
-       ``func`` the port registers lie within 24.6, 25.9 and 29.8 ps of their
-       mean arrival at SS, TT and FF. The sign-off clocks check passes in
-       every mode (at most 31.5 ps in ``capture``, window 0.4 ns). Slack
-       still misses in ``shift`` at the scan input ports (-33.5 ps hold) and
-       in ``capture`` (-185 ps hold), and the scan ports have no input
-       buffer (``signoff/pending``).
+     - partly open. On route-r2 every port register is in g0, and in
+       ``func`` the port registers lie within 32.0, 28.3 and 32.1 ps of their
+       mean arrival at SS, TT and FF, over the 30 ps of the specification at
+       SS and FF (``signoff/pending``). The sign-off clocks check passes in
+       every mode (at most 33.2 ps in ``capture``, window 0.4 ns). Hold still
+       misses in ``shift`` (-35.2 ps, two scan inputs of the register domain)
+       and in ``capture`` (-69.5 ps), and three scan outputs have no buffer.
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF

@@ -3,8 +3,9 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1 the figures are the sign-off command's, on
-extracted parasitics, and its cell area leaves out taps, fill and the SRAMs.
+says otherwise. For route-r1 and route-r2 the figures are the sign-off
+command's, on extracted parasitics, and its cell area leaves out taps, fill
+and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
 the flow's design area with the SRAMs. Overflow is global-route overflow, and DRC is the router's
 count. A dash means that the run did not reach the stage that gives the
@@ -24,6 +25,28 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - eco-r1
+     - 1fff615
+     - ECO on route-r2, stopped in detailed routing (30 violations)
+     - +6.8 (before)
+     - 0
+     - +4.7 (before)
+     - 0
+     - 30
+     - -
+     - -
+     - route-r2.rst
+   * - route-r2
+     - da37008
+     - routed, whole sign-off run
+     - +6.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 10,349
+     - 66,067
+     - route-r2.rst
    * - route-r1
      - 854f7d9
      - GDS, whole sign-off run

@@ -134,7 +134,13 @@ items failed:
    fail drop/VSS: 2.6673 % (at most 2.4), 18.7 mV at qcmp_clock_pad_2 (20.52, 149.04)
 
 The pending rows of route-r1 for setup, slew and the M9 width rule were
-reported stale, since those items now pass, and are gone.
+reported stale, since those items now pass, and the run ended in SIGNOFF
+FAIL because the pending list still held them and did not yet name the IR
+drop. The list now holds exactly the misses above. The run took 61 minutes.
+Power at the workload was 73.6 mW, of which the SRAMs 60.1 mW. In ``func``
+the port registers lie within 32.0, 28.3 and 32.1 ps of their mean arrival
+at SS, TT and FF, inside sign-off's window of 46.9 ps but over the
+specification's 30 ps at SS and FF (24.6, 25.9 and 29.8 ps in route-r1).
 
 .. list-table::
    :header-rows: 1
@@ -196,5 +202,6 @@ Run the ECO with its per-corner target lists on route-r2, which pads the
 capture and shift misses at their endpoints. In the flow, balance the
 register tree against the g0 tree with ``test_clk`` as well as with its own
 clock, put a buffer on every scan output in the stitching script, delay the
-SRAM clock buffers by one more stage, and give every bar of a bump pad its own
+SRAM clock buffers by one more stage, hold the port registers closer to
+their mean, and give every bar of a bump pad its own
 feed point or join the bars, so that the pad feeds all the straps under it.
