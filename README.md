@@ -23,10 +23,12 @@ hold pass at every corner, and DRC and LVS pass. Hold still misses in `shift`
 static IR drop is 2.85% against 2.4%, three scan outputs have no buffer, and
 the clock spread at SS is 81.1 ps against 80 ps. The port registers lie up
 to 32.1 ps from their mean arrival in `func`, against the specification's
-30 ps. The ECO stage (`make eco`)
-exists, but its one run listed capture misses from a two-corner session that
-were not real and was stopped, so the sign-off run reads the layout before
-the ECO. Each miss and its cause are in `signoff/pending` and
+30 ps. The ECO stage (`make eco`, part of `make signoff`) lists the hold
+misses of the test modes and pads them. Its one run took its list from a
+session with both corners loaded, which gave misses that sign-off does not
+see, and was stopped, so the sign-off run reads the layout before the ECO.
+The corrected stage, which lists them one corner at a time, has not run yet.
+Each miss and its cause are in `signoff/pending` and
 `runs/route-r2.rst`. The RTL is frozen at commit 854f7d9: a later RTL change
 needs a reason from a report, a review or a failing test.
 
