@@ -78,8 +78,10 @@ locked ones) and routed again from global routing without overflow, but
 detailed routing held at 30 violations in its eighth and ninth iterations
 (33,768 after the first) and was stopped in the tenth, after about 90
 minutes. The run is not used. The target
-script now runs once for each mode and corner (commit 7d3ae04), and that
-version has not run yet.
+script now runs once for each mode and corner (commit 7d3ae04). Run on its
+own on route-r2, that version lists 70 capture endpoints under 5 ps at SS and
+147 at FF, and the same two shift endpoints, in line with sign-off's 66 and
+81 misses. The ECO with those lists has not run.
 
 The sign-off figures below are therefore those of route-r2 before the ECO,
 read with ``signoff run signoff/qcmp.toml -D variant=base``.
