@@ -26,7 +26,7 @@ figure.
      - Placed cells
      - Record
    * - eco-r1
-     - 1fff615
+     - 1fff615 and the ECO hold margin of 7d3ae04
      - ECO on route-r2, stopped in detailed routing (30 violations)
      - +6.8 (before)
      - 0

@@ -19,7 +19,12 @@ since route-r1. The run carries the fixes that route-r1 called for:
 Detailed routing was stopped once, 29 minutes in, by the kernel's
 out-of-memory killer, because a trial of the ECO script on the route-r1
 database ran beside it and its incremental detailed route grew past 28 GB.
-Routing was started again from the saved global route with 14 threads. The
+Routing was started again from the saved global route with 14 threads, by
+the flow's own steps (``do-5_2_route`` to ``do-finish``) rather than through
+the Makefile, and the ``cts`` and ``route`` stamps were then set by hand to
+the hashes of the committed files. The ``cts`` stamp had been named from the
+hash taken when ``make route`` started, before two syntax fixes in
+``clock_balance.tcl`` that the clock tree step then ran with. The
 trial's incremental route had also reported 945,457 violations at 30%, so the
 ECO stage now takes out every signal wire and routes again from global
 routing.
@@ -70,9 +75,11 @@ with 5% in hand. In ``shift`` two scan inputs fell under 5 ps of hold, and in
 The capture list was wrong. ``eco_targets.tcl`` loaded both corners in one
 session, where the generated group clocks mix their latencies. In the worst
 listed path, ``test_clk`` reached the g2 root 39.9 ps late at FF and its two
-select cells took 47 and 80 ps, against 15, 17 and 17 ps for g0, which are
-slow-corner figures in a fast-corner path. Sign-off on the same layout, one
-corner at a time, found 66 to 81 capture misses (below). The ECO nevertheless
+select cells took 47 and 80 ps, against 15, 17 and 17 ps for g0. Neither
+sign-off on the same layout, one corner at a time, nor the script run one
+corner a session (below) reproduces such a path: sign-off found 66 to 81
+capture misses. The mixing of corners is the explanation given in the flow's
+notes for such sessions; it was not traced further here. The ECO nevertheless
 legalized its 7,772 delay cells (with every cell free, after DPL-0036 among
 locked ones) and routed again from global routing without overflow, but
 detailed routing held at 30 violations in its eighth and ninth iterations
