@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 hash = $(shell flow/stamp.sh $(1))
 SYNTH_HASH     := $(call hash,-s Design -s "Cell libraries" -s Corners -s Constraints \
   -s Synthesis -v "$(DONT_USE)" rtl/*.sv constraints/qcmp_func.sdc)
-FLOORPLAN_HOOKS := floorplan pins scan_swap macros pdn post_pdn south_band bumps sram_ir clock_roots layer_rc
+FLOORPLAN_HOOKS := floorplan pins scan_swap macros pdn post_pdn south_band bumps bump_sources sram_ir clock_roots layer_rc
 FLOORPLAN_HASH := $(call hash,-v $(SYNTH_HASH) -s Floorplan \
   $(patsubst %,flow/hooks/%.tcl,$(FLOORPLAN_HOOKS)))
 PLACE_HASH     := $(call hash,-v $(FLOORPLAN_HASH) -s Placement \
@@ -33,7 +33,7 @@ ECO_HASH       := $(call hash,-v $(ROUTE_HASH) -s ECO flow/eco.tcl flow/eco_targ
   constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
 .PHONY: synth floorplan place cts route eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
-  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views check-slvt-bad check-final func-ir-view picture
+  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views check-slvt-bad check-final func-ir-view picture power-sources
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -159,6 +159,7 @@ report-place: place
 
 # Clock skew at every mode and corner of the routed layout
 SKEW_LIMIT ?= 80
+PORT_SPREAD_LIMIT ?= 30
 SKEW_RUNS  := $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 skew_mode   = $(word 1,$(subst _, ,$(1)))
 skew_corner = $(word 2,$(subst _, ,$(1)))
@@ -173,16 +174,22 @@ $(BUILD)/skew/%.txt: $(STAMPS)/eco.$(ECO_HASH) FORCE
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$* \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*) \
-	  QCMP_SKEW_LIMIT=$(SKEW_LIMIT) QCMP_SKEW_REPORT=$(CURDIR)/$@.part
+	  QCMP_SKEW_LIMIT=$(SKEW_LIMIT) QCMP_PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) QCMP_SKEW_REPORT=$(CURDIR)/$@.part
 	mv $@.part $@
 
-# Show that the skew check fails over a limit that the tree cannot meet
+# Show that the skew check fails over a limit that the tree cannot meet, and
+# the port register check over a spread that it cannot meet
 skew-bad: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/skew-bad
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_bad \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc \
 	  QCMP_MODE=func QCMP_CORNER=typ QCMP_SKEW_LIMIT=5 \
 	  QCMP_SKEW_REPORT=$(CURDIR)/$(BUILD)/skew-bad/func_typ.txt
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=port_spread_bad \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc \
+	  QCMP_MODE=func QCMP_CORNER=typ QCMP_SKEW_LIMIT=1000 QCMP_PORT_SPREAD_LIMIT=5 \
+	  QCMP_SKEW_REPORT=$(CURDIR)/$(BUILD)/skew-bad/port_func_typ.txt
+	grep -q "port_registers .* FAIL" $(BUILD)/skew-bad/port_func_typ.txt
 
 # Show that the SLVT share check fails under a limit the design cannot meet
 check-slvt-bad: place
@@ -260,6 +267,12 @@ $(VIEWS)/qcmp_%.lib: $(STAMPS)/eco.$(ECO_HASH)
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 	  QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*)
+
+# Power sources of the sign-off configuration, written again from the
+# routed layout's bump pads (the floorplan writes them too)
+power-sources: $(STAMPS)/eco.$(ECO_HASH)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hooks/bump_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  QCMP_DB=$(FINAL)/6_final.odb
 
 # Layout picture of the routed block over its placement density
 picture: $(STAMPS)/eco.$(ECO_HASH)

@@ -101,6 +101,17 @@ export SKIP_REPORT_METRICS = 1
 export QCMP_ECO_SLEW_MARGIN  = 5
 export QCMP_ECO_SETUP_MARGIN = 5
 export QCMP_ECO_HOLD_MARGIN  = 5
+# Functional hold repair keeps more in hand, since the new nets of the ECO
+# (the SRAM clock buffers' above all) have no extracted wires in its session:
+# eco-r2 missed SRAM input hold by 1.7 ps at FF with a margin of 5 ps
+export QCMP_ECO_FUNC_HOLD_MARGIN = 10
+# Delay that one more clock buffer adds at an SRAM clock pin after routing
+# (ps, at SS), taken only where the SRAM's outputs have it and the setup
+# margin as slack
+export QCMP_ECO_SRAM_DELAY   = 30
+# Port registers later than their mean by more than this (ps, at SS) move
+# to an earlier leaf of their tree
+export QCMP_ECO_PORT_LATE    = 22
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(QCMP_HOOKS)/layer_rc.tcl

@@ -39,12 +39,245 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold in func
 remove_fillers
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc qcmp_eco_clamp {value low high} {
+  return [expr {max($low, min($high, $value))}]
+}
+
+# Buffer every output port that its driver feeds straight
+# The flow buffers the ports before the chains exist, and a scan output that
+# was left on its tie cell is driven from the chain tail alone.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ([string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [llength [$net getITerms]] == 1)} {
+    continue
+  }
+  # The port keeps its net, which may carry the port's name: the driver and
+  # the other loads move to a new net that feeds the buffer
+  set name "[string map {\[ _ \] {}} [$bterm getName]]_port_buffer_eco"
+  set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+  set feed [odb::dbNet_create $block "${name}_feed"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  set box [$bterm getBBox]
+  set x [qcmp_eco_clamp [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core xMin] + 2 * $dbu}] [expr {[$core xMax] - 4 * $dbu}]]
+  set y [qcmp_eco_clamp [expr {([$box yMin] + [$box yMax]) / 2}] [expr {[$core yMin] + 2 * $dbu}] [expr {[$core yMax] - 4 * $dbu}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+  puts "eco: [$bterm getName] buffered by $name, driven by [[$driver getInst] getName]"
+}
+puts "eco: $port_buffers output ports buffered"
+
+# Clock the SRAMs later
+# Their branch from the register tree reaches the SRAM clock pins ahead of
+# the earliest register (about 15 ps at SS on route-r2), which widens the
+# clock's skew. One more clock buffer beside each pin delays it, where the
+# SRAM's own outputs have that delay and the setup margin as slack. The
+# buffer's new net has no extracted wire here, so QCMP_ECO_SRAM_DELAY is the
+# delay that sign-off read after routing (29 ps at SS in eco-r2), not the
+# one that this session sees.
+set sram_buffer BUFx4f_ASAP7_75t_L
+set sram_delay $::env(QCMP_ECO_SRAM_DELAY)
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slack 1e9
+    foreach path [find_timing_paths -from [get_pins $pin_name] -path_delay max -group_path_count 1] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    if {$slack - $sram_delay < $::env(QCMP_ECO_SETUP_MARGIN)} {
+      puts [format "eco: %s launches with %.1f ps of setup slack, left alone" $pin_name $slack]
+      continue
+    }
+    set name "[$inst getName]_clock_eco"
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lassign [$iterm getAvgXY] found dx dy
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] dx dy
+      }
+    }
+    lassign [$iterm getAvgXY] found px py
+    $buffer setLocation [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+    puts [format "eco: %s clocked through %s, %.1f ps of setup slack from it" $pin_name $name $slack]
+  }
+}
+puts "eco: $sram_buffers SRAM clock pins delayed"
+
+# Bring the latest port registers to an earlier leaf of their tree
+# The specification holds the port registers within 30 ps of their mean
+# arrival at every corner in func. A register later than the mean by more
+# than QCMP_ECO_PORT_LATE (ps, at SS) moves to the nearest leaf net whose
+# registers are clocked no later than the mean, and no more than 10 ps
+# before it, and that comes from the same clock gate or root.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+set port_insts [dict create]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![get_property $pin is_port]} {
+    dict set port_insts [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+  }
+}
+# The source of a clock net: the first cell above it that is not a clock
+# buffer (a clock gate or a root), with the count of inverters on the way. A
+# register may move only to a leaf with the same source.
+proc qcmp_eco_clock_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "port:[$net getName]/$inverted"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {1 - $inverted}]
+    } elseif {![string match BUF* $master]} {
+      return "[$inst getName]/$inverted"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco: no clock source above [$net getName]"
+}
+set port_moves 0
+foreach clock_name {clk} {
+  set arrivals [dict create]
+  set leaf_sum [dict create]
+  set leaf_count [dict create]
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst_name [[$iterm getInst] getName]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    if {[dict exists $port_insts $inst_name]} {
+      dict set arrivals $inst_name $arrival
+    }
+    # Leaf nets: the mean arrival of the registers on each
+    set net_name [[$iterm getNet] getName]
+    dict incr leaf_count $net_name
+    dict set leaf_sum $net_name [expr {([dict exists $leaf_sum $net_name] ? [dict get $leaf_sum $net_name] : 0.0) + $arrival}]
+  }
+  if {[dict size $arrivals] == 0} {
+    continue
+  }
+  set sum 0.0
+  dict for {inst_name arrival} $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+
+  set leaves {}
+  dict for {net_name count} $leaf_count {
+    set leaf_mean [expr {[dict get $leaf_sum $net_name] / $count}]
+    if {$leaf_mean <= $mean && $leaf_mean >= $mean - 10.0} {
+      set driver ""
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver ne ""} {
+        lassign [$driver getAvgXY] found x y
+        lappend leaves [list $net_name $x $y $leaf_mean [qcmp_eco_clock_source [$block findNet $net_name]]]
+      }
+    }
+  }
+  puts [format "eco: %d %s port registers, mean arrival %.1f ps at SS, %d leaf nets near the mean" \
+    [dict size $arrivals] $clock_name $mean [llength $leaves]]
+  dict for {inst_name arrival} $arrivals {
+    if {$arrival - $mean <= $::env(QCMP_ECO_PORT_LATE)} {
+      continue
+    }
+    set clock_pin [[$block findInst $inst_name] findITerm CLK]
+    lassign [$clock_pin getAvgXY] found px py
+    set source [qcmp_eco_clock_source [$clock_pin getNet]]
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf net_name x y leaf_mean leaf_source
+      if {$leaf_source ne $source} {
+        continue
+      }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > 40 * $dbu} {
+      puts [format "eco: port register %s at %.1f ps has no leaf near the mean within 40 um below %s" $inst_name $arrival $source]
+      continue
+    }
+    set old_net [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet [lindex $best 0]]
+    incr port_moves
+    puts [format "eco: port register %s at %.1f ps (mean %.1f) moved from %s to %s (%.1f ps, %.1f um), both below %s" \
+      $inst_name $arrival $mean $old_net [lindex $best 0] [lindex $best 3] [expr {$best_distance / double($dbu)}] $source]
+  }
+}
+puts "eco: $port_moves port registers moved to earlier leaves"
+
+# Repair slew, setup and hold in func
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_design -slew_margin $::env(QCMP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(QCMP_ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(QCMP_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(QCMP_ECO_FUNC_HOLD_MARGIN)
 
 # Delay the capture and shift hold misses at their endpoints
 # Functional repair cannot see these paths. Each endpoint gets hold cells on

@@ -4,8 +4,8 @@
 # register and SRAM clock pins. Exits with an error over the limit.
 # Run through the flow's make (target run, RUN_SCRIPT), which sets the
 # platform's Liberty lists and RCX_RULES. Environment: QCMP_DB, QCMP_SDC,
-# QCMP_MODE, QCMP_CORNER (slow, typ or fast), QCMP_SKEW_LIMIT (ps) and
-# QCMP_SKEW_REPORT.
+# QCMP_MODE, QCMP_CORNER (slow, typ or fast), QCMP_SKEW_LIMIT (ps),
+# QCMP_SKEW_REPORT and, in func, QCMP_PORT_SPREAD_LIMIT (ps).
 
 puts "clock_skew: $::env(QCMP_MODE) at $::env(QCMP_CORNER), limit $::env(QCMP_SKEW_LIMIT) ps"
 read_db $::env(QCMP_DB)
@@ -28,7 +28,11 @@ if {$::env(QCMP_MODE) eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
 
-# Extract the routed wires
+# Extract the routed wires, with the platform's via resistances (setRC.tcl,
+# there in kohm), since the tech LEF gives the cuts none
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $::env(QCMP_SKEW_REPORT)].spef
@@ -89,12 +93,89 @@ foreach clock [all_clocks] {
   puts $report $line
   puts "clock_skew: $line"
 }
+
+# Port registers in func: within QCMP_PORT_SPREAD_LIMIT (ps) of their mean
+# arrival, for each clock. A port register has a timed path from an input
+# port that is not a clock, or to an output port.
+if {$::env(QCMP_MODE) eq "func" && [info exists ::env(QCMP_PORT_SPREAD_LIMIT)]} {
+  set port_limit $::env(QCMP_PORT_SPREAD_LIMIT)
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set port_insts [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set port_insts [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set port_insts [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      if {![dict exists $port_insts [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        puts "clock_skew: no arrival at port register [get_full_name $pin] on $name"
+        incr failed
+        continue
+      }
+      lappend arrivals [list [get_full_name $pin] $arrival]
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set sum 0.0
+    foreach entry $arrivals {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach entry $arrivals {
+      lassign $entry pin arrival
+      set off [expr {abs($arrival - $mean)}]
+      if {$off > $port_limit} {
+        incr over
+        puts [format "clock_skew: port register %s at %.1f ps, %.1f ps from the mean" $pin $arrival $off]
+      }
+      if {$off > $worst} {
+        set worst $off
+        set worst_pin $pin
+      }
+    }
+    set result [expr {$over == 0 ? "pass" : "FAIL"}]
+    if {$over > 0} {
+      incr failed
+    }
+    set line [format "%s %s %s_port_registers %d mean %.1f worst %.1f at %s limit %.1f over %d %s" \
+      $::env(QCMP_MODE) $::env(QCMP_CORNER) $name [llength $arrivals] $mean $worst $worst_pin $port_limit $over $result]
+    puts $report $line
+    puts "clock_skew: $line"
+  }
+}
 close $report
 
 if {$measured == 0} {
   error "clock_skew: no clock reaches a register"
 }
 if {$failed > 0} {
-  error "clock_skew: $failed clocks over the limit or unread"
+  error "clock_skew: $failed clocks or port register sets over the limit or unread"
 }
 puts "clock_skew: $measured clocks within $limit ps"
