@@ -10,7 +10,8 @@ interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
 status column gives the result of the last run of each test: the bench at
-commit 854f7d9, and the layout checks on run route-r2 before its ECO.
+commit 854f7d9, and the layout checks on run eco-r3, the ECO stage on the
+routed layout of run route-r2.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,7 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
      - bench run ``tombstones`` (a long list, then a shorter one in the next
        job), gate-level runs that start from random memory contents
      - passes in bench run ``tombstones`` on the RTL, and in the sign-off
-       gatesim check on the synthesized and the route-r2 netlists from three
+       gatesim check on the synthesized and the eco-r3 netlists from three
        random starts and from all ones, which fill the memories too
    * - R3
      - high
@@ -65,7 +66,7 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        analysis, with the protocol as the reason.
      - scan shift simulation on the final netlist: load, capture and unload
        under the protocol, every group shifting exactly the chain length
-     - passes in ``make scan-sim-final`` on the netlist of run route-r2: every
+     - passes in ``make scan-sim-final`` on the netlist of run eco-r3: every
        group takes exactly 824 edges in each load and unload and one in each
        capture. With the protocol broken the simulation fails as it must (848
        edges in g1 to g3, placed netlist).
@@ -95,13 +96,16 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        30 ps of their mean arrival at every corner.
      - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
        electrical), the skew script for the port-register spread
-     - partly open. On route-r2 every port register is in g0, and in
-       ``func`` the port registers lie within 32.0, 28.3 and 32.1 ps of their
-       mean arrival at SS, TT and FF, over the 30 ps of the specification at
-       SS and FF (``signoff/pending``). The sign-off clocks check passes in
-       every mode (at most 33.2 ps in ``capture``, window 0.4 ns). Hold still
-       misses in ``shift`` (-35.2 ps, two scan inputs of the register domain)
-       and in ``capture`` (-69.5 ps), and three scan outputs have no buffer.
+     - partly open. On eco-r3 every port register is in g0, and in ``func``
+       the port registers lie within 19.5, 17.6 and 21.6 ps of their mean
+       arrival at SS, TT and FF (``make skew``, 1,348 ``clk`` registers;
+       route-r2 read 24.9 and 21.8 ps at SS and FF with the same script).
+       The sign-off clocks check passes in every mode, but its own figures
+       put them 26.2, 27.3 and 31.3 ps from their mean, over 30 ps at FF;
+       the difference between the two measures has not been traced and
+       stays open (``signoff/pending``). Every output port has a buffer.
+       Shift hold passes; capture hold misses by 1.6 ps on one path from g3
+       into g0 (``signoff/pending``).
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF
@@ -115,13 +119,14 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        forced off) are excluded in ``shift``, each with its reason.
      - ``signoff run --early``, the whole sign-off run's slack in ``shift``,
        the scan shift simulation (functional inputs have no effect in shift)
-     - partly open. ``signoff run --early`` passes, and in the sign-off run
-       of route-r2 shift setup passes at every corner. Shift hold misses at
-       two scan inputs of the register domain (-35.2 ps at SS), not on any
-       excluded path. The scan shift simulation on the route-r2 netlist
-       passes with the functional inputs toggling during a load, and shows
-       the ten SRAMs clocked in shift and never accessed, which backs the
-       exclusion of their inputs.
+     - passes: ``signoff run --early`` passed on the placed database of
+       route-r2, and in the sign-off run of
+       eco-r3 shift setup and hold pass at every corner (route-r2 missed
+       hold at two scan inputs of the register domain, which the ECO
+       delayed). The scan shift simulation on the eco-r3 netlist passes
+       with the functional inputs toggling during a load, and shows the ten
+       SRAMs clocked in shift (at least 4,440 edges each) and never
+       accessed, which backs the exclusion of their inputs.
    * - R7
      - medium
      - Every root gave ``clk`` in functional mode. The register port, placed
@@ -132,7 +137,7 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        current. The crossing has its constraints in every mode.
      - the sign-off crossings check in every mode, the scan shift simulation
        through chains that pass ``qcmp_regs``
-     - passes: the sign-off crossings check on the route-r2 netlist in every
+     - passes: the sign-off crossings check on the eco-r3 netlist in every
        mode, and the scan shift simulation through the chains that pass
        ``qcmp_regs``
    * - R8
@@ -147,11 +152,10 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        under this row.
      - the floorplan-stage IR estimate, ``make check-floorplan``, the
        sign-off ir check
-     - partly open. The sign-off ir check passed on route-r1 (1.95% on VDD
-       and 1.77% on VSS, limit 2.4%) and fails on route-r2 (2.85% and 2.67%),
-       whose bump pads are bars that feed fewer straps (S1). The worst drop
-       is at the SRAM clock buffers by the north edge. The floorplan estimate
-       of the SRAM row alone was 0.83% (place-r8).
+     - passes: the sign-off ir check on eco-r3 gives 1.98% on VDD and 1.81% on VSS (limit 2.4%),
+       with each bump fed at every crossing of its pad's bars with the
+       straps. Fed at one point a bump, route-r2 read 2.85% and 2.67%. The
+       floorplan estimate of the SRAM row alone was 0.83% (place-r8).
    * - R9
      - low
      - With every node reset to a sentinel that loses every compare,
@@ -204,12 +208,14 @@ commit 854f7d9, and the layout checks on run route-r2 before its ECO.
        spacing are sized for them.
      - the power grid script and the floorplan-stage IR estimate, then the
        sign-off ir check and the shift IR script
-     - partly open. The pads are now five 1.6 um bars each, and the kit's
-       M9 width rule passes on route-r2. Fed only at the 6 VDD and 6 VSS
-       points of the checkerboard, the sign-off ir check gives 2.85% and
-       2.67% (limit 2.4%, ``signoff/pending``), since the bars join fewer
-       straps than the solid pads of route-r1 (1.95% and 1.77%), and
-       ``make shift-ir`` gives 0.96% in the worst shift window (limit 3%).
+     - passes. The pads are five 1.6 um bars each, and the kit's M9 width
+       rule passes. Only the 6 VDD and 6 VSS pads of the checkerboard feed
+       the grid, each at every crossing of its bars with the straps under it
+       (130 VDD and 120 VSS points, since the bump covers the whole pad). On
+       eco-r3 the sign-off ir check gives 1.98% on VDD and 1.81% on VSS (limit 2.4%) and
+       ``make shift-ir`` 0.76% and 0.69% in the worst shift window (limit
+       3%). With one point at the centre of each pad, route-r2 read 2.85% and
+       2.67%.
    * - S2
      - high
      - A job can start while MBIST overwrites the tombstone SRAMs. March C-

@@ -3,8 +3,8 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1 and route-r2 the figures are the sign-off
-command's, on extracted parasitics, and its cell area leaves out taps, fill
+says otherwise. For route-r1, route-r2, eco-r2 and eco-r3 the figures are
+the sign-off command's, on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
 the flow's design area with the SRAMs. Overflow is global-route overflow, and DRC is the router's
@@ -25,6 +25,28 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - eco-r3
+     - 26f9d76
+     - ECO on route-r2, routed, GDS, whole sign-off run
+     - +6.8
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 10,366
+     - 66,276
+     - eco-r3.rst
+   * - eco-r2
+     - 26f9d76 before its three ECO fixes
+     - ECO on route-r2, routed; sign-off run stopped (netlist broke five nets)
+     - -6.0
+     - -
+     - -1.7
+     - 0
+     - 0
+     - -
+     - 66,236
+     - eco-r2.rst
    * - eco-r1
      - 1fff615 and the ECO hold margin of 7d3ae04
      - ECO on route-r2, stopped in detailed routing (30 violations)
