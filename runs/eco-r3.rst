@@ -148,7 +148,10 @@ was recorded by the whole run.
 The IR drop's worst points are now the new SRAM clock buffers by the north
 edge (13.8 mV on VDD at ``u_sram_b1_w3``'s). Port registers: the two
 measures disagree, both name ``u_tomb_check/pin_data[32]`` as the worst at
-FF, and sign-off reads their mean 31 ps earlier than the own script; the
+FF, and sign-off reads their mean 31 ps earlier than the own script. A
+probe of the script's arrivals on sign-off's FF parasitics read 21.6 ps from
+a mean of 286.6 ps with late arrivals and 19.2 ps from 246.0 ps with early
+ones, so neither explains sign-off's mean of 255.4 ps. The
 own script's 24.9 and 21.8 ps on route-r2 were read by a probe run of the
 script before it was committed (TT was not run then).
 

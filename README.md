@@ -20,7 +20,9 @@ pins of the run, tombstone and output ports lie.
 route-r2) and repaired by the ECO stage (run eco-r3), and a whole sign-off
 run has been made on the result. One sign-off item misses: hold in
 `capture` by 1.6 ps at SS and 1.4 ps at FF, on one path from g3 into g0 (1
-and 2 of 40,559 endpoints). Every other sign-off check passes, among them
+and 2 of 40,559 endpoints). Every other sign-off check that applies passes
+(six have nothing to judge here: frozen, antenna, rebuilt, levels, faults and
+record), among them
 setup and hold in `func` and `shift` at every corner, the static IR drop,
 DRC, LVS, equivalence and the gate-level bench, and so do the project's own
 checks: clock spread, port registers, shift IR, the scan shift simulation,
@@ -54,7 +56,7 @@ project's own scripts at the same commit, run on the same layout.
 | Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r3 sign-off run, 26f9d76 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r3 sign-off run, 26f9d76 |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r3 sign-off run, 26f9d76 |
-| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 7d3ae04 |
+| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 26f9d76 |
 | Placed cells | about 50,000 | 49,298 placed; 66,276 after the ECO, with the clock tree, the flow's 2,118 hold delay cells and the ECO's 211 new cells | route-r2 and eco-r3, 26f9d76 |
 | Starting utilization | 53% | 53.0% | route-r2, da37008 |
 | Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r3, 26f9d76 |
