@@ -100,10 +100,11 @@ routed layout of run route-r2.
        the port registers lie within 19.5, 17.6 and 21.6 ps of their mean
        arrival at SS, TT and FF (``make skew``, 1,348 ``clk`` registers;
        route-r2 read 24.9 and 21.8 ps at SS and FF with the same script).
-       The sign-off clocks check passes in every mode, but its own figures
-       put them 26.2, 27.3 and 31.3 ps from their mean, over 30 ps at FF;
-       the difference between the two measures has not been traced and
-       stays open (``signoff/pending``). Every output port has a buffer.
+       The sign-off clocks check passes in every mode, but its figures,
+       counted from the mean arrival of all ``clk`` registers that the port
+       budgets use, put them 26.2, 27.3 and 31.3 ps away, over 30 ps at FF;
+       this stays open until the reference is settled
+       (``signoff/pending``). Every output port has a buffer.
        Shift hold passes; capture hold misses by 1.6 ps on one path from g3
        into g0 (``signoff/pending``).
    * - R6

@@ -149,9 +149,15 @@ The IR drop's worst points are now the new SRAM clock buffers by the north
 edge (13.8 mV on VDD at ``u_sram_b1_w3``'s). Port registers: the two
 measures disagree, both name ``u_tomb_check/pin_data[32]`` as the worst at
 FF, and sign-off reads their mean 31 ps earlier than the own script. A
-probe of the script's arrivals on sign-off's FF parasitics read 21.6 ps from
-a mean of 286.6 ps with late arrivals and 19.2 ps from 246.0 ps with early
-ones, so neither explains sign-off's mean of 255.4 ps. The
+probe on sign-off's FF parasitics read 21.6 ps from a mean of 286.6 ps with
+late arrivals and 19.2 ps from 246.0 ps with early ones. Sign-off's mean of
+255.4 ps is ``mean_clock_arrival clk``, the reference that the port budgets
+count from: the mean over all 13,171 ``clk`` registers of early (236.0 ps)
+and late (274.7 ps) arrivals. Its figure for ``pin_data[32]`` (286.7 ps)
+lies midway between that register's early (265.2) and late (308.2) arrival.
+So the two measures differ in their reference: the own script follows the
+specification's wording (the port registers' own mean), sign-off the port
+budgets' reference, against which the port registers miss 30 ps at FF. The
 own script's 24.9 and 21.8 ps on route-r2 were read by a probe run of the
 script before it was committed (TT was not run then).
 
@@ -163,8 +169,10 @@ What follows
   target lists left it out, and fell to -1.6 ps when every net was routed
   again. The next ECO round lists test-mode endpoints under 10 ps, as the
   functional repair does.
-* Port registers: trace why sign-off's arrival figures and the own
-  script's differ before the 30 ps target is called met.
+* Port registers: settle which reference binds the 30 ps (the port
+  registers' own mean, or the mean of all registers that the port budgets
+  count from), and pull the latest port registers in further if it is the
+  second.
 * In a full run, fold the ECO's fixes into the flow: a buffer on every scan
   output in the stitching script, and an SRAM clock branch that starts one
   buffer later; and balance the register tree against g0 with ``test_clk``.

@@ -27,9 +27,11 @@ setup and hold in `func` and `shift` at every corner, the static IR drop,
 DRC, LVS, equivalence and the gate-level bench, and so do the project's own
 checks: clock spread, port registers, shift IR, the scan shift simulation,
 chain balance and the SLVT share. One own item stays open as well: sign-off's
-port_skew figures put the port registers 31.3 ps from their mean at FF,
-where the own check reads 21.6 ps against the specification's 30 ps, and the
-difference has not been traced. Both stand in `signoff/pending` with their
+port_skew figures put the port registers 31.3 ps from the mean arrival at FF,
+where the own check reads 21.6 ps against the specification's 30 ps. The two
+count from different means: the own check from the port registers' own, as
+the specification words it, and sign-off from the mean of all `clk`
+registers that the port budgets count from. Both stand in `signoff/pending` with their
 causes. The whole run ended in SIGNOFF FAIL, because the pending list still
 held three rows of route-r2 that now pass; with the list brought up to date,
 `signoff run --only electrical,slack,ir` on the same layout gives `open` for
@@ -66,7 +68,7 @@ project's own scripts at the same commit, run on the same layout.
 | Setup slack, every mode, SS | 0 ps | `func` +6.8 ps (SS), +148.7 (TT), +218.2 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, passing | eco-r3 sign-off run, 26f9d76 |
 | Hold slack, every mode, SS, TT and FF | 0 ps | `func` +17.4, +8.8 and +1.0 ps; `shift` +20.7, +8.8 and +1.0 ps; `capture` -1.6 ps at SS (1 endpoint), +1.2 at TT, -1.4 at FF (2 endpoints) | eco-r3 sign-off run, 26f9d76 |
 | Skew, `clk` and each shift group | 80 ps | `clk` 72.7 ps at SS, 60.9 at TT, 65.6 at FF; groups 23.8 to 45.7 ps; `reg_clk` 13.2 to 14.0 ps | eco-r3 (`make skew`), 26f9d76 |
-| Port registers, from their mean arrival in `func` | 30 ps at every corner | `clk` 19.5, 17.6 and 21.6 ps at SS, TT and FF over 1,348 registers; `reg_clk` 8.9 to 9.8 ps (`make skew`); sign-off's port_skew items read 26.2, 27.3 and 31.3 ps against its window of 46.9 ps, over 30 ps at FF by its own arrival figures (`signoff/pending`) | eco-r3, 26f9d76 |
+| Port registers, from their mean arrival in `func` | 30 ps at every corner | `clk` 19.5, 17.6 and 21.6 ps at SS, TT and FF over 1,348 registers; `reg_clk` 8.9 to 9.8 ps (`make skew`); sign-off's port_skew items, counted from the mean of all `clk` registers, read 26.2, 27.3 and 31.3 ps against its window of 46.9 ps, over 30 ps at FF (`signoff/pending`) | eco-r3, 26f9d76 |
 | Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS, worst at the new SRAM clock buffers by the north edge | eco-r3 sign-off run, 26f9d76 |
 | Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r3 (`make shift-ir`), 26f9d76 |
 | Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r3 sign-off run, 26f9d76 |
