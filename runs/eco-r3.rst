@@ -35,9 +35,9 @@ its own extraction (setup +6.82 ps, hold +4.75 ps in ``func``) and:
 211 cells were new, resized or moved, legalized with every other cell
 locked. Global routing of all signal nets again had no overflow (598,089
 um).
-Detailed routing reached zero violations in eight iterations (24,561 after
-the first, then 3,797, 2,666, 80, 12, 12, 0), in about 70 minutes with 14
-threads; fill, the final report and the GDS followed. The routed database
+Detailed routing reached zero violations in seven iterations (24,561 after
+the first, then 3,797, 2,666, 80, 12, 12, 0), in 62 minutes with 14
+threads and a peak of 30 GB; fill, the final report and the GDS followed. The routed database
 has 66,276 cells, 15.7% of them SLVT.
 
 Own checks on the routed layout
@@ -83,7 +83,7 @@ wrote the hand-off views under ``build/views/`` (not committed).
 Sign-off run
 ------------
 
-``signoff run signoff/qcmp.toml -j 6 --record`` at 26f9d76 (about 55
+``signoff run signoff/qcmp.toml -j 6 --record`` at 26f9d76 (about 47
 minutes) passed lock, placement, size, structure, grid, design, macros,
 LVS, parasitics, corners, equiv, crossings, power (73.59 mW at the
 workload), bench, coverage (99.8% of lines, 99.4% of branches), routing,
