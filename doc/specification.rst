@@ -667,8 +667,15 @@ both supplies. VDD and VSS alternate in a checkerboard, so each supply has
 half the points. By area the block holds 190 um x 145 um / (50 um)^2 = 11.0
 points, 5 or 6 for each supply, and each supply point feeds about 2 x
 2,500 um2 = 5,000 um2. The nearest point of the same supply is 70.7 um away on
-the diagonal. Each point is an M9 pin of its supply, and both IR checks feed
-the grid at exactly these points and nowhere else.
+the diagonal. Each point is a 16 um M9 pad of its supply, drawn as five
+1.6 um bars across the straps (M9 may be at most 2 um wide), and both IR checks
+feed the grid under these pads and nowhere else, taking the bump to contact
+its whole pad: the shift IR script feeds each pad's 16 um square, and the
+sign-off configuration's power sources (written by ``bump_sources.tcl``) put
+a feed point at every crossing of a pad's bars with the straps under it and
+at the middle of each bar. A bump that touched only the pad's centre would
+feed less: fed at one point a pad, the sign-off ir check read 2.85% on VDD
+in run route-r2 against 1.92% with the points under the whole pad.
 
 Where the points fall depends on the chip's array. The power grid script takes
 the array origin as a setting, planned at (20 um, 22.5 um) from the core's
@@ -771,7 +778,7 @@ IR budgets
 
 The block is one flat level and its bumps land on it, so the whole IR budget
 is the block's. Both checks use the typical corner at its nominal 0.7 V and
-feed the grid only at the bump points above.
+feed the grid only under the bump pads above.
 
 The functional limit is 3% per rail at 1.25 times peak power. The drop of a
 resistive grid is linear in its current, so this is 3% / 1.25 = 2.4% at peak

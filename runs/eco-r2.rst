@@ -3,9 +3,12 @@ ECO eco-r2 on route-r2
 
 Run eco-r2 is the ECO stage (``make eco NUM_CORES=14``) on the routed
 database of route-r2 (record ``route-r2.rst``), with the ECO scripts of the
-commit that adds this record before the three fixes listed at its end. It is
-not used: its netlist broke five nets (below), and run eco-r3 follows with
-the fixes. The database of route-r2
+working tree ahead of commit 26f9d76, which adds this record together with
+the three fixes listed at its end. It is not used: its netlist broke five
+nets (below), and run eco-r3 follows with the fixes. Two earlier starts of
+the stage were stopped: the first on a script error (instance names taken
+from the timer did not match the database's) before it changed anything,
+the second for the clock-gate fault named below. The database of route-r2
 was not built again: the floorplan stage's hash changed only because the
 bump feed points moved into a script of their own (``bump_sources.tcl``),
 which writes the sign-off configuration's power sources and leaves the

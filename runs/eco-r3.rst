@@ -2,7 +2,9 @@ ECO eco-r3 on route-r2
 ======================
 
 Run eco-r3 is the ECO stage (``make eco NUM_CORES=14``) on the routed
-database of route-r2, with the scripts of commit 26f9d76, which carry the
+database of route-r2, with the scripts of commit 26f9d76 (started from the
+working tree just before that commit, with the same content: the ECO
+stamp's hash is that of the commit), which carry the
 three fixes that eco-r2 called for (record ``eco-r2.rst``): the port keeps
 its net when an output gets its own buffer, an SRAM clock pin is delayed only
 where its SRAM has 30 ps and the 5 ps setup margin as slack, and functional

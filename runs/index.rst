@@ -37,7 +37,7 @@ figure.
      - 66,276
      - eco-r3.rst
    * - eco-r2
-     - 26f9d76 before its three ECO fixes
+     - working tree before 26f9d76, without its three ECO fixes
      - ECO on route-r2, routed; sign-off run stopped (netlist broke five nets)
      - -6.0
      - -

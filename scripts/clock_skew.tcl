@@ -96,7 +96,9 @@ foreach clock [all_clocks] {
 
 # Port registers in func: within QCMP_PORT_SPREAD_LIMIT (ps) of their mean
 # arrival, for each clock. A port register has a timed path from an input
-# port that is not a clock, or to an output port.
+# port that is not a clock, or to an output port. flow/eco.tcl finds the
+# same set, by instance name of the database, to move the latest of them;
+# a change to the definition belongs in both.
 if {$::env(QCMP_MODE) eq "func" && [info exists ::env(QCMP_PORT_SPREAD_LIMIT)]} {
   set port_limit $::env(QCMP_PORT_SPREAD_LIMIT)
   set clock_ports {}

@@ -69,7 +69,7 @@ project's own scripts at the same commit, run on the same layout.
 | Hold slack, every mode, SS, TT and FF | 0 ps | `func` +17.4, +8.8 and +1.0 ps; `shift` +20.7, +8.8 and +1.0 ps; `capture` -1.6 ps at SS (1 endpoint), +1.2 at TT, -1.4 at FF (2 endpoints) | eco-r3 sign-off run, 26f9d76 |
 | Skew, `clk` and each shift group | 80 ps | `clk` 72.7 ps at SS, 60.9 at TT, 65.6 at FF; groups 23.8 to 45.7 ps; `reg_clk` 13.2 to 14.0 ps | eco-r3 (`make skew`), 26f9d76 |
 | Port registers, from their mean arrival in `func` | 30 ps at every corner | `clk` 19.5, 17.6 and 21.6 ps at SS, TT and FF over 1,348 registers; `reg_clk` 8.9 to 9.8 ps (`make skew`); sign-off's port_skew items, counted from the mean of all `clk` registers, read 26.2, 27.3 and 31.3 ps against its window of 46.9 ps, over 30 ps at FF (`signoff/pending`) | eco-r3, 26f9d76 |
-| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS, worst at the new SRAM clock buffers by the north edge | eco-r3 sign-off run, 26f9d76 |
+| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS, worst at the new SRAM clock buffers by the north edge; fed under the whole of each 16 um bump pad (at every bar and strap crossing), where route-r2 fed at one point a pad read 2.85% and 2.67% | eco-r3 sign-off run, 26f9d76 |
 | Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r3 (`make shift-ir`), 26f9d76 |
 | Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r3 sign-off run, 26f9d76 |
 
