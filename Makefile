@@ -29,7 +29,7 @@ PLACE_HASH     := $(call hash,-v $(FLOORPLAN_HASH) -s Placement \
 CTS_HASH       := $(call hash,-v $(PLACE_HASH) -s "Clock tree" flow/hooks/pre_cts.tcl \
   flow/hooks/post_cts.tcl flow/hooks/clock_balance.tcl)
 ROUTE_HASH     := $(call hash,-v $(CTS_HASH) -s Routing -s Reports flow/hooks/layer_rc.tcl)
-ECO_HASH       := $(call hash,-v $(ROUTE_HASH) -s ECO flow/eco.tcl flow/eco_targets.tcl \
+ECO_HASH       := $(call hash,-v $(ROUTE_HASH) -s ECO flow/eco.tcl flow/eco_targets.tcl flow/eco_route.tcl \
   constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
 .PHONY: synth floorplan place cts route eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
@@ -83,8 +83,9 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	touch $@
 
 # Timing ECO on the routed database: list the hold misses of the test
-# modes, repair against extracted wires, then route, report and stream the
-# result with the flow's own steps
+# modes and the clock arrivals of func, one corner a session, repair
+# against extracted wires, then route, report and stream the result with the
+# flow's own steps
 ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
 ECO_TARGETS := $(BUILD)/eco_targets
 
@@ -97,9 +98,18 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	    CORNERS=$$corner QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=$$mode \
 	    QCMP_SDC=$(CURDIR)/constraints/qcmp_$$mode.sdc QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/$${mode}_$$corner.txt & \
 	  pids="$$pids $$!"; \
-	done; done; for pid in $$pids; do wait $$pid || exit 1; done
+	done; done; for corner in slow fast; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_targets.tcl RUN_LOG_NAME_STEM=eco_arrivals_$$corner \
+	    CORNERS=$$corner QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=func \
+	    QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/func_$$corner.arrivals & \
+	  pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  QCMP_BASE_DB=$(RESULTS)/6_final.odb "QCMP_HOLD_TARGETS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.txt)"
+	  QCMP_BASE_DB=$(RESULTS)/6_final.odb "QCMP_HOLD_TARGETS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.txt)" \
+	  "QCMP_ARRIVALS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.arrivals)"
+	if [ -f $(FINAL)/5_0_eco.odb ]; then \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route; \
+	fi
 	if [ -f $(FINAL)/5_1_grt.odb ]; then \
 	  $(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
 	else \

@@ -297,7 +297,8 @@ synchronizer gives them at least one full cycle of the receiving clock.
 
 The skew target is 80 ps within ``clk`` over all four core roots together, and
 80 ps within each shift group. The port registers lie within 30 ps of their
-mean arrival at every corner.
+mean arrival at every corner, and within 30 ps of the mean arrival of every
+register of their clock, from which the port budgets count.
 
 Clock tree
 ~~~~~~~~~~
@@ -703,14 +704,14 @@ Budgets
      - SS and FF, uncertainty 10 ps, every mode
    * - core ports
      - input delay 375 ps, output delay 420 ps, minimum 0, counted from the
-       mean clock arrival at the port registers
+       mean clock arrival of every register of the clock
    * - register port
      - 5 ns on ``reg_clk``
    * - every port in ``shift`` and ``capture``
      - 4 ns on ``test_clk``
    * - skew
      - 80 ps in ``clk`` and in each shift group, port registers within 30 ps
-       of their mean arrival
+       of their own mean arrival and of that of every register of the clock
    * - shift stagger
      - D 0.66 ns at TT (rising edge), 3 x D plus insertion below 4 ns at SS
    * - SLVT share

@@ -100,7 +100,9 @@ export SKIP_REPORT_METRICS = 1
 # routed database stands as it is when nothing does.
 export QCMP_ECO_SLEW_MARGIN  = 5
 export QCMP_ECO_SETUP_MARGIN = 5
-export QCMP_ECO_HOLD_MARGIN  = 5
+# Test-mode hold keeps 10 ps as well: a capture path with more than 5 ps on
+# route-r2 missed by 1.6 ps in eco-r3 once every net was routed again
+export QCMP_ECO_HOLD_MARGIN  = 10
 # Functional hold repair keeps more in hand, since the new nets of the ECO
 # (the SRAM clock buffers' above all) have no extracted wires in its session:
 # eco-r2 missed SRAM input hold by 1.7 ps at FF with a margin of 5 ps
@@ -109,8 +111,8 @@ export QCMP_ECO_FUNC_HOLD_MARGIN = 10
 # (ps, at SS), taken only where the SRAM's outputs have it and the setup
 # margin as slack
 export QCMP_ECO_SRAM_DELAY   = 30
-# Port registers later than their mean by more than this (ps, at SS) move
-# to an earlier leaf of their tree
+# Port registers later than the mean of every clk register by more than
+# this (ps, at SS or FF) are brought forward in the tree
 export QCMP_ECO_PORT_LATE    = 22
 
 # Reports

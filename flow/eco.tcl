@@ -1,9 +1,10 @@
 # Timing ECO on the routed database
 # Run through the flow's make (target run, FLOW_VARIANT=eco), which sets the
 # platform's Liberty lists, rules and results folder. QCMP_BASE_DB names the
-# routed database, QCMP_HOLD_TARGETS the hold misses of the test modes. The
-# result is written as the ECO variant's globally routed database, which the
-# flow's own steps then route in detail and report.
+# routed database, QCMP_HOLD_TARGETS the hold misses of the test modes and
+# QCMP_ARRIVALS the clock arrivals of func at two corners. The result is
+# written for flow/eco_route.tcl, whose globally routed database the flow's
+# own steps then route in detail and report.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(QCMP_BASE_DB)
@@ -13,6 +14,286 @@ read_sdc $::env(QCMP_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(QCMP_HOOKS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
+
+# Bring the latest port registers forward
+# The specification holds the port registers within 30 ps of their mean
+# arrival at every corner in func, and sign-off counts that spread from the
+# mean of every clk register, which lies about 10 ps earlier. A port register
+# later than that mean by more than QCMP_ECO_PORT_LATE (ps) at either corner
+# is brought forward in one of two ways. A balancing pad buffer of the
+# clock tree above it is taken out, where that leaves every port register
+# below the pad within the same figure of the mean. Otherwise the register
+# moves to the nearest leaf net within 80 um, below the same clock gate or
+# root, whose registers lie within 10 ps before the mean and
+# QCMP_ECO_PORT_LATE - 10 ps after it at both corners, and which takes at
+# most 10 more registers and 24 in all.
+set late_limit $::env(QCMP_ECO_PORT_LATE)
+set dbu [$block getDbUnitsPerMicron]
+set corners {}
+set arrivals [dict create]
+set means [dict create]
+set pad_delays [dict create]
+set port_pins [dict create]
+set pin_iterms [dict create]
+foreach file $::env(QCMP_ARRIVALS) {
+  if {![regexp {func_(\w+)\.arrivals$} $file -> corner]} {
+    error "eco: arrivals file $file names no corner"
+  }
+  lappend corners $corner
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^register (\S+) (\S+) (-?[0-9.]+) ([01])$} $line -> inst_name term arrival port]} {
+      set pin_name "$inst_name/$term"
+      if {![dict exists $pin_iterms $pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+          error "eco: no pin $pin_name in the database"
+        }
+        dict set pin_iterms $pin_name [$inst findITerm $term]
+      }
+      dict set arrivals $corner $pin_name $arrival
+      if {$port} {
+        dict set port_pins $pin_name 1
+      }
+    } elseif {[regexp {^mean (-?[0-9.]+)$} $line -> mean]} {
+      dict set means $corner $mean
+    } elseif {[regexp {^pad (\S+) (-?[0-9.]+)$} $line -> pad_name delay]} {
+      dict set pad_delays $corner $pad_name $delay
+    } elseif {$line ne "" && ![string match "#*" $line]} {
+      error "eco: unread line in $file: $line"
+    }
+  }
+  close $stream
+  if {![dict exists $means $corner]} {
+    error "eco: no mean arrival in $file"
+  }
+}
+if {[llength $corners] != 2} {
+  error "eco: clock arrivals of two corners expected, got $corners"
+}
+
+# The late figure of a port register: its worst arrival after the mean
+proc qcmp_eco_lateness {pin_name} {
+  upvar arrivals arrivals means means corners corners
+  set worst -1e9
+  foreach corner $corners {
+    set worst [expr {max($worst, [dict get $arrivals $corner $pin_name] - [dict get $means $corner])}]
+  }
+  return $worst
+}
+
+proc qcmp_eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Take out balancing pads above late port registers
+# Each round takes out the pad that brings the most late port registers
+# within the figure while it keeps every port register below it inside,
+# at both corners. A pad is taken out only where it alone loads its input.
+proc qcmp_eco_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out ""
+    if {[regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set out [$other getNet]
+        }
+      }
+    }
+    if {$out eq ""} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      lappend sinks {*}[qcmp_eco_sinks $out]
+    }
+  }
+  return $sinks
+}
+set pads_removed 0
+while {1} {
+  set best ""
+  set best_count 0
+  dict for {pad_name delay} [dict get $pad_delays [lindex $corners 0]] {
+    set pad [$block findInst $pad_name]
+    if {$pad eq "NULL" || [llength [[[$pad findITerm A] getNet] getITerms]] != 2} {
+      continue
+    }
+    set count 0
+    set fits 1
+    set below {}
+    foreach pin_name [qcmp_eco_sinks [[$pad findITerm Y] getNet]] {
+      if {![dict exists $pin_iterms $pin_name]} {
+        continue
+      }
+      lappend below $pin_name
+      if {![dict exists $port_pins $pin_name]} {
+        continue
+      }
+      if {[qcmp_eco_lateness $pin_name] > $late_limit} {
+        incr count
+      }
+      foreach corner $corners {
+        set off [expr {[dict get $arrivals $corner $pin_name] - [dict get $pad_delays $corner $pad_name] - [dict get $means $corner]}]
+        if {abs($off) > $late_limit} {
+          set fits 0
+        }
+      }
+    }
+    if {$fits && $count > $best_count} {
+      set best $pad_name
+      set best_count $count
+      set best_below $below
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+
+  # Join the pad's loads to its input net
+  set pad [$block findInst $best]
+  set in_net [[$pad findITerm A] getNet]
+  set out_net [[$pad findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out_net
+  foreach pin_name $best_below {
+    foreach corner $corners {
+      dict set arrivals $corner $pin_name [expr {[dict get $arrivals $corner $pin_name] - [dict get $pad_delays $corner $best]}]
+    }
+  }
+  incr pads_removed
+  puts [format "eco: pad %s taken out above %d registers, %d of them late port registers, %.1f ps earlier at %s and %.1f at %s" \
+    $best [llength $best_below] $best_count [dict get $pad_delays [lindex $corners 0] $best] [lindex $corners 0] \
+    [dict get $pad_delays [lindex $corners 1] $best] [lindex $corners 1]]
+}
+puts "eco: $pads_removed clock pads taken out"
+
+# Find the leaves that may take registers
+# A leaf net drives register clock pins and, besides them, only the tree
+# builder's dummy loads (cells with no output).
+set leaf_pins [dict create]
+dict for {pin_name iterm} $pin_iterms {
+  dict lappend leaf_pins [[$iterm getNet] getName] $pin_name
+}
+# The source of a clock net is the first cell above it that is not a clock
+# buffer (a clock gate or a root), with the count of inverters on the way.
+proc qcmp_eco_clock_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [qcmp_eco_driver $net]
+    if {$driver eq ""} {
+      return "port:[$net getName]/$inverted"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {1 - $inverted}]
+    } elseif {![string match BUF* $master]} {
+      return "[$inst getName]/$inverted"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco: no clock source above [$net getName]"
+}
+set leaves {}
+dict for {net_name pin_names} $leaf_pins {
+  set net [$block findNet $net_name]
+  set driver [qcmp_eco_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set other 1
+    }
+    if {$iterm eq $driver || [dict exists $pin_iterms "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set other 1
+      }
+    }
+  }
+  if {$other} {
+    continue
+  }
+  set fits 1
+  foreach corner $corners {
+    set sum 0.0
+    foreach pin_name $pin_names {
+      set sum [expr {$sum + [dict get $arrivals $corner $pin_name]}]
+    }
+    set off [expr {$sum / [llength $pin_names] - [dict get $means $corner]}]
+    if {$off < -10.0 || $off > $late_limit - 10.0} {
+      set fits 0
+    }
+  }
+  if {$fits} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net_name $x $y [qcmp_eco_clock_source $net] [llength $pin_names]]
+  }
+}
+puts [format "eco: %d port registers, mean of every clk register %.1f ps at %s and %.1f at %s, %d leaf nets near it" \
+  [dict size $port_pins] [dict get $means [lindex $corners 0]] [lindex $corners 0] \
+  [dict get $means [lindex $corners 1]] [lindex $corners 1] [llength $leaves]]
+
+# Move each late register to the nearest leaf with room
+set taken [dict create]
+set port_moves 0
+set port_left 0
+dict for {pin_name port} $port_pins {
+  set lateness [qcmp_eco_lateness $pin_name]
+  if {$lateness <= $late_limit} {
+    continue
+  }
+  set clock_pin [dict get $pin_iterms $pin_name]
+  lassign [$clock_pin getAvgXY] found px py
+  set source [qcmp_eco_clock_source [$clock_pin getNet]]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net_name x y leaf_source count
+    set added [expr {[dict exists $taken $net_name] ? [dict get $taken $net_name] : 0}]
+    if {$leaf_source ne $source || $added >= 10 || $count + $added >= 24} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $net_name
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > 80 * $dbu} {
+    puts [format "eco: port register %s %.1f ps late has no leaf with room within 80 um below %s" $pin_name $lateness $source]
+    incr port_left
+    continue
+  }
+  set old_net [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $best]
+  dict incr taken $best
+  incr port_moves
+  puts [format "eco: port register %s %.1f ps late moved from %s to %s (%.1f um), both below %s" \
+    $pin_name $lateness $old_net $best [expr {$best_distance / double($dbu)}] $source]
+}
+puts "eco: $port_moves port registers moved to earlier leaves, $port_left left late"
 
 # Extract the routed wires for both corners
 # The tech LEF gives the cuts no resistance. Use the platform's via figures
@@ -142,136 +423,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM clock pins delayed"
 
-# Bring the latest port registers to an earlier leaf of their tree
-# The specification holds the port registers within 30 ps of their mean
-# arrival at every corner in func. A register later than the mean by more
-# than QCMP_ECO_PORT_LATE (ps, at SS) moves to the nearest leaf net whose
-# registers are clocked no later than the mean, and no more than 10 ps
-# before it, and that comes from the same clock gate or root.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend inputs $port
-  }
-}
-set port_insts [dict create]
-foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-  if {![get_property $pin is_port]} {
-    dict set port_insts [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-  }
-}
-# The source of a clock net: the first cell above it that is not a clock
-# buffer (a clock gate or a root), with the count of inverters on the way. A
-# register may move only to a leaf with the same source.
-proc qcmp_eco_clock_source {net} {
-  set inverted 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return "port:[$net getName]/$inverted"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
-      set inverted [expr {1 - $inverted}]
-    } elseif {![string match BUF* $master]} {
-      return "[$inst getName]/$inverted"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "eco: no clock source above [$net getName]"
-}
-set port_moves 0
-foreach clock_name {clk} {
-  set arrivals [dict create]
-  set leaf_sum [dict create]
-  set leaf_count [dict create]
-  foreach pin [all_registers -clock $clock_name -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst_name [[$iterm getInst] getName]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      continue
-    }
-    if {[dict exists $port_insts $inst_name]} {
-      dict set arrivals $inst_name $arrival
-    }
-    # Leaf nets: the mean arrival of the registers on each
-    set net_name [[$iterm getNet] getName]
-    dict incr leaf_count $net_name
-    dict set leaf_sum $net_name [expr {([dict exists $leaf_sum $net_name] ? [dict get $leaf_sum $net_name] : 0.0) + $arrival}]
-  }
-  if {[dict size $arrivals] == 0} {
-    continue
-  }
-  set sum 0.0
-  dict for {inst_name arrival} $arrivals {
-    set sum [expr {$sum + $arrival}]
-  }
-  set mean [expr {$sum / [dict size $arrivals]}]
-
-  set leaves {}
-  dict for {net_name count} $leaf_count {
-    set leaf_mean [expr {[dict get $leaf_sum $net_name] / $count}]
-    if {$leaf_mean <= $mean && $leaf_mean >= $mean - 10.0} {
-      set driver ""
-      foreach iterm [[$block findNet $net_name] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver ne ""} {
-        lassign [$driver getAvgXY] found x y
-        lappend leaves [list $net_name $x $y $leaf_mean [qcmp_eco_clock_source [$block findNet $net_name]]]
-      }
-    }
-  }
-  puts [format "eco: %d %s port registers, mean arrival %.1f ps at SS, %d leaf nets near the mean" \
-    [dict size $arrivals] $clock_name $mean [llength $leaves]]
-  dict for {inst_name arrival} $arrivals {
-    if {$arrival - $mean <= $::env(QCMP_ECO_PORT_LATE)} {
-      continue
-    }
-    set clock_pin [[$block findInst $inst_name] findITerm CLK]
-    lassign [$clock_pin getAvgXY] found px py
-    set source [qcmp_eco_clock_source [$clock_pin getNet]]
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-      lassign $leaf net_name x y leaf_mean leaf_source
-      if {$leaf_source ne $source} {
-        continue
-      }
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best eq "" || $best_distance > 40 * $dbu} {
-      puts [format "eco: port register %s at %.1f ps has no leaf near the mean within 40 um below %s" $inst_name $arrival $source]
-      continue
-    }
-    set old_net [[$clock_pin getNet] getName]
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet [lindex $best 0]]
-    incr port_moves
-    puts [format "eco: port register %s at %.1f ps (mean %.1f) moved from %s to %s (%.1f ps, %.1f um), both below %s" \
-      $inst_name $arrival $mean $old_net [lindex $best 0] [lindex $best 3] [expr {$best_distance / double($dbu)}] $source]
-  }
-}
-puts "eco: $port_moves port registers moved to earlier leaves"
 
 # Repair slew, setup and hold in func
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
@@ -395,7 +546,11 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $routed nets taken out"
 source $::env(QCMP_HOOKS)/connect_supplies.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -congestion_iterations 30 -verbose
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# Write the edited database for global routing in a session of its own
+# Timing-driven global routing in this session crashed twice (signal 11 in
+# the timer, then a double free) once clock pads had been taken out, so
+# flow/eco_route.tcl routes from a fresh read of the database.
+write_db $::env(RESULTS_DIR)/5_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_0_eco.sdc
 puts "eco: written with [llength $changed_insts] cells new, resized or moved"

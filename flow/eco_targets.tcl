@@ -5,7 +5,8 @@
 # corner, with CORNERS naming that corner alone: with two corners loaded, the
 # generated group clocks mix their latencies and hold misses appear that the
 # sign-off timing, one corner at a time, does not see. Environment:
-# QCMP_BASE_DB, QCMP_MODE, QCMP_SDC and QCMP_HOLD_TARGETS.
+# QCMP_BASE_DB, QCMP_MODE, QCMP_SDC and QCMP_HOLD_TARGETS (the file to
+# write). With QCMP_MODE func it writes the clock arrivals instead.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(QCMP_BASE_DB)
@@ -37,6 +38,61 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 file delete $spef
+
+# Write the clock arrivals of func instead
+# flow/eco.tcl brings the latest port registers forward from them. One line
+# a register clock pin (database instance and pin, late arrival in ps, 1 for
+# a port register),
+# the mean over every clk register, and the delay of each balancing pad
+# buffer of the clk tree.
+if {$::env(QCMP_MODE) eq "func"} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set port_insts [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+      dict set port_insts [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set stream [open $::env(QCMP_HOLD_TARGETS) w]
+  puts $stream "# Clock arrivals in func at $::env(CORNERS), written by flow/eco_targets.tcl"
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "eco_targets: no arrival at [get_full_name $pin]"
+      exit 1
+    }
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    puts $stream [format "register %s %s %.2f %d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      $arrival [dict exists $port_insts $inst]]
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  puts $stream [format "mean %.2f" [expr {$sum / $count}]]
+  foreach cell [get_cells qcmp_clock_pad_*] {
+    set in [get_property [get_pins -of_objects $cell -filter "direction == input"] arrival_max_rise]
+    set out [get_property [get_pins -of_objects $cell -filter "direction == output"] arrival_max_rise]
+    if {[string is double -strict $in] && [string is double -strict $out]} {
+      puts $stream [format "pad %s %.2f" [get_full_name $cell] [expr {$out - $in}]]
+    }
+  }
+  close $stream
+  puts [format "eco_targets: %d clk register arrivals written, mean %.1f ps" $count [expr {$sum / $count}]]
+  exit
+}
 
 # Collect the delay each endpoint needs at each corner
 set margin $::env(QCMP_ECO_HOLD_MARGIN)

@@ -95,10 +95,11 @@ foreach clock [all_clocks] {
 }
 
 # Port registers in func: within QCMP_PORT_SPREAD_LIMIT (ps) of their mean
-# arrival, for each clock. A port register has a timed path from an input
-# port that is not a clock, or to an output port. flow/eco.tcl finds the
-# same set, by instance name of the database, to move the latest of them;
-# a change to the definition belongs in both.
+# arrival, for each clock, and of the mean of every register of the clock.
+# A port register has a timed path from an input port that is not a clock,
+# or to an output port. flow/eco_targets.tcl finds the same set for the ECO
+# to bring the latest of them forward, so a change to the definition
+# belongs in both.
 if {$::env(QCMP_MODE) eq "func" && [info exists ::env(QCMP_PORT_SPREAD_LIMIT)]} {
   set port_limit $::env(QCMP_PORT_SPREAD_LIMIT)
   set clock_ports {}
@@ -127,17 +128,20 @@ if {$::env(QCMP_MODE) eq "func" && [info exists ::env(QCMP_PORT_SPREAD_LIMIT)]} 
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals {}
+    set all_sum 0.0
+    set all_count 0
     foreach pin [all_registers -clock $name -clock_pins] {
-      if {![dict exists $port_insts [get_full_name [get_cells -of_objects $pin]]]} {
-        continue
-      }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        puts "clock_skew: no arrival at port register [get_full_name $pin] on $name"
+        puts "clock_skew: no arrival at register [get_full_name $pin] on $name"
         incr failed
         continue
       }
-      lappend arrivals [list [get_full_name $pin] $arrival]
+      set all_sum [expr {$all_sum + $arrival}]
+      incr all_count
+      if {[dict exists $port_insts [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend arrivals [list [get_full_name $pin] $arrival]
+      }
     }
     if {[llength $arrivals] == 0} {
       continue
@@ -146,30 +150,35 @@ if {$::env(QCMP_MODE) eq "func" && [info exists ::env(QCMP_PORT_SPREAD_LIMIT)]} 
     foreach entry $arrivals {
       set sum [expr {$sum + [lindex $entry 1]}]
     }
-    set mean [expr {$sum / [llength $arrivals]}]
-    set worst 0.0
-    set worst_pin ""
-    set over 0
-    foreach entry $arrivals {
-      lassign $entry pin arrival
-      set off [expr {abs($arrival - $mean)}]
-      if {$off > $port_limit} {
-        incr over
-        puts [format "clock_skew: port register %s at %.1f ps, %.1f ps from the mean" $pin $arrival $off]
+
+    # Judge against the port registers' own mean and against the mean of
+    # every register of the clock, which the port budgets count from
+    foreach {label mean} [list port_registers [expr {$sum / [llength $arrivals]}] \
+                              port_registers_all [expr {$all_sum / $all_count}]] {
+      set worst 0.0
+      set worst_pin ""
+      set over 0
+      foreach entry $arrivals {
+        lassign $entry pin arrival
+        set off [expr {abs($arrival - $mean)}]
+        if {$off > $port_limit} {
+          incr over
+          puts [format "clock_skew: port register %s at %.1f ps, %.1f ps from the %s mean" $pin $arrival $off $label]
+        }
+        if {$off > $worst} {
+          set worst $off
+          set worst_pin $pin
+        }
       }
-      if {$off > $worst} {
-        set worst $off
-        set worst_pin $pin
+      set result [expr {$over == 0 ? "pass" : "FAIL"}]
+      if {$over > 0} {
+        incr failed
       }
+      set line [format "%s %s %s_%s %d mean %.1f worst %.1f at %s limit %.1f over %d %s" \
+        $::env(QCMP_MODE) $::env(QCMP_CORNER) $name $label [llength $arrivals] $mean $worst $worst_pin $port_limit $over $result]
+      puts $report $line
+      puts "clock_skew: $line"
     }
-    set result [expr {$over == 0 ? "pass" : "FAIL"}]
-    if {$over > 0} {
-      incr failed
-    }
-    set line [format "%s %s %s_port_registers %d mean %.1f worst %.1f at %s limit %.1f over %d %s" \
-      $::env(QCMP_MODE) $::env(QCMP_CORNER) $name [llength $arrivals] $mean $worst $worst_pin $port_limit $over $result]
-    puts $report $line
-    puts "clock_skew: $line"
   }
 }
 close $report
