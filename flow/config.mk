@@ -114,6 +114,11 @@ export QCMP_ECO_SRAM_DELAY   = 30
 # Port registers later than the mean of every clk register by more than
 # this (ps, at SS or FF) are brought forward in the tree
 export QCMP_ECO_PORT_LATE    = 22
+# Farthest move of a port register to an earlier leaf (um). The new wire
+# has no extracted figure in the ECO: in eco-r4 moves of 51 to 71 um put
+# 30 ps on the wire at FF, left the registers later than before and cost
+# 11 ps of hold, where moves of up to 48 um came within 30 ps of the mean
+export QCMP_ECO_PORT_REACH   = 40
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(QCMP_HOOKS)/layer_rc.tcl

@@ -23,7 +23,8 @@ set_propagated_clock [all_clocks]
 # is brought forward in one of two ways. A balancing pad buffer of the
 # clock tree above it is taken out, where that leaves every port register
 # below the pad within the same figure of the mean. Otherwise the register
-# moves to the nearest leaf net within 80 um, below the same clock gate or
+# moves to the nearest leaf net within QCMP_ECO_PORT_REACH (um, from the
+# leaf's driver), below the same clock gate or
 # root, whose registers lie within 10 ps before the mean and
 # QCMP_ECO_PORT_LATE - 10 ps after it at both corners, and which takes at
 # most 10 more registers and 24 in all.
@@ -280,8 +281,9 @@ dict for {pin_name port} $port_pins {
       set best_distance $distance
     }
   }
-  if {$best eq "" || $best_distance > 80 * $dbu} {
-    puts [format "eco: port register %s %.1f ps late has no leaf with room within 80 um below %s" $pin_name $lateness $source]
+  if {$best eq "" || $best_distance > $::env(QCMP_ECO_PORT_REACH) * $dbu} {
+    puts [format "eco: port register %s %.1f ps late has no leaf with room within %s um below %s" \
+      $pin_name $lateness $::env(QCMP_ECO_PORT_REACH) $source]
     incr port_left
     continue
   }
