@@ -10,8 +10,8 @@ interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
 status column gives the result of the last run of each test: the bench at
-commit 854f7d9, and the layout checks on run eco-r3, the ECO stage on the
-routed layout of run route-r2.
+commit 854f7d9, and the layout checks on run eco-r5, the ECO stage on the
+routed layout of run route-r3.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ routed layout of run route-r2.
      - bench run ``tombstones`` (a long list, then a shorter one in the next
        job), gate-level runs that start from random memory contents
      - passes in bench run ``tombstones`` on the RTL, and in the sign-off
-       gatesim check on the synthesized and the eco-r3 netlists from three
+       gatesim check on the synthesized and the eco-r5 netlists from three
        random starts and from all ones, which fill the memories too
    * - R3
      - high
@@ -66,7 +66,7 @@ routed layout of run route-r2.
        analysis, with the protocol as the reason.
      - scan shift simulation on the final netlist: load, capture and unload
        under the protocol, every group shifting exactly the chain length
-     - passes in ``make scan-sim-final`` on the netlist of run eco-r3: every
+     - passes in ``make scan-sim-final`` on the netlist of run eco-r5: every
        group takes exactly 824 edges in each load and unload and one in each
        capture. With the protocol broken the simulation fails as it must (848
        edges in g1 to g3, placed netlist).
@@ -96,17 +96,16 @@ routed layout of run route-r2.
        30 ps of their mean arrival at every corner.
      - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
        electrical), the skew script for the port-register spread
-     - partly open. On eco-r3 every port register is in g0, and in ``func``
-       the port registers lie within 19.5, 17.6 and 21.6 ps of their mean
-       arrival at SS, TT and FF (``make skew``, 1,348 ``clk`` registers;
-       route-r2 read 24.9 and 21.8 ps at SS and FF with the same script).
-       The sign-off clocks check passes in every mode, but its figures,
-       counted from the mean arrival of all ``clk`` registers that the port
-       budgets use, put them 26.2, 27.3 and 31.3 ps away, over 30 ps at FF;
-       this stays open until the reference is settled
-       (``signoff/pending``). Every output port has a buffer.
-       Shift hold passes; capture hold misses by 1.6 ps on one path from g3
-       into g0 (``signoff/pending``).
+     - partly open. On eco-r5 every port register is in g0, and in ``func``
+       the ``clk`` port registers lie within 18.3, 17.4 and 22.4 ps of their
+       own mean arrival at SS, TT and FF (``make skew``, 1,348 registers).
+       From the mean arrival of every ``clk`` register, which the port
+       budgets count from, the same script reads 23.7, 25.7 and 31.6 ps by
+       late arrivals, six registers over 30 ps at FF
+       (``signoff/pending``), where the sign-off clocks check, midway
+       between early and late arrivals, reads 24.4, 24.1 and 29.5 ps and
+       passes in every mode. Every output port has a buffer. Setup and hold
+       pass in ``shift`` and ``capture`` at every corner.
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF
@@ -122,9 +121,9 @@ routed layout of run route-r2.
        the scan shift simulation (functional inputs have no effect in shift)
      - passes: ``signoff run --early`` passed on the placed database of
        route-r2, and in the sign-off run of
-       eco-r3 shift setup and hold pass at every corner (route-r2 missed
+       eco-r5 shift setup and hold pass at every corner (route-r2 missed
        hold at two scan inputs of the register domain, which the ECO
-       delayed). The scan shift simulation on the eco-r3 netlist passes
+       delayed). The scan shift simulation on the eco-r5 netlist passes
        with the functional inputs toggling during a load, and shows the ten
        SRAMs clocked in shift (at least 4,440 edges each) and never
        accessed, which backs the exclusion of their inputs.
@@ -138,7 +137,7 @@ routed layout of run route-r2.
        current. The crossing has its constraints in every mode.
      - the sign-off crossings check in every mode, the scan shift simulation
        through chains that pass ``qcmp_regs``
-     - passes: the sign-off crossings check on the eco-r3 netlist in every
+     - passes: the sign-off crossings check on the eco-r5 netlist in every
        mode, and the scan shift simulation through the chains that pass
        ``qcmp_regs``
    * - R8
@@ -153,7 +152,7 @@ routed layout of run route-r2.
        under this row.
      - the floorplan-stage IR estimate, ``make check-floorplan``, the
        sign-off ir check
-     - passes: the sign-off ir check on eco-r3 gives 1.98% on VDD and 1.81% on VSS (limit 2.4%),
+     - passes: the sign-off ir check on eco-r5 gives 1.98% on VDD and 1.81% on VSS (limit 2.4%),
        with each bump fed at every crossing of its pad's bars with the
        straps. Fed at one point a bump, route-r2 read 2.85% and 2.67%. The
        floorplan estimate of the SRAM row alone was 0.83% (place-r8).
@@ -213,7 +212,7 @@ routed layout of run route-r2.
        rule passes. Only the 6 VDD and 6 VSS pads of the checkerboard feed
        the grid, each at every crossing of its bars with the straps under it
        (130 VDD and 120 VSS points, since the bump covers the whole pad). On
-       eco-r3 the sign-off ir check gives 1.98% on VDD and 1.81% on VSS (limit 2.4%) and
+       eco-r5 the sign-off ir check gives 1.98% on VDD and 1.81% on VSS (limit 2.4%) and
        ``make shift-ir`` 0.76% and 0.69% in the worst shift window (limit
        3%). With one point at the centre of each pad, route-r2 read 2.85% and
        2.67%.

@@ -3,8 +3,8 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1, route-r2, eco-r2 and eco-r3 the figures are
-the sign-off command's, on extracted parasitics, and its cell area leaves out taps, fill
+says otherwise. For route-r1, route-r2 and eco-r2 to eco-r5 the figures are
+the sign-off command's (for eco-r4 from its slack and clocks checks alone), on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
 the flow's design area with the SRAMs. Overflow is global-route overflow, and DRC is the router's
@@ -25,6 +25,39 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - eco-r5
+     - cf59c7d
+     - ECO on route-r3, routed, GDS, whole sign-off run (SIGNOFF PASS)
+     - +3.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 10,376
+     - 66,441
+     - eco-r5.rst
+   * - eco-r4
+     - 3aff438
+     - ECO on route-r3, routed, GDS, sign-off slack and clocks checks
+     - +3.5
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - -
+     - 66,442
+     - eco-r4.rst
+   * - route-r3
+     - 3aff438
+     - rebuilt from the RTL in an empty build folder, routed; no sign-off run of its own
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - 66,065
+     - route-r3.rst
    * - eco-r3
      - 26f9d76
      - ECO on route-r2, routed, GDS, whole sign-off run

@@ -9,69 +9,63 @@ block is one flat ASAP7 level, `qcmp`, at 0.9375 ns (1066.7 MHz), with ten
 256x64 SRAMs, full scan on four staggered shift-clock groups, MBIST and clock
 gating.
 
-![Routed block, run eco-r3](runs/eco-r3.png)
+![Routed block, run eco-r5](runs/eco-r5.png)
 
-The picture (`make picture`) shows run eco-r3 (195.6 um x 150.1 um) routed,
+The picture (`make picture`) shows run eco-r5 (195.6 um x 150.1 um) routed,
 over its placement density: the row of ten SRAMs along the north edge in mirrored
 pairs, and the logic below them, densest over the south band where the 1,310
 pins of the run, tombstone and output ports lie.
 
-**Status: not signed off.** The design is routed at full size (run
-route-r2) and repaired by the ECO stage (run eco-r3), and a whole sign-off
-run has been made on the result. One sign-off item misses: hold in
-`capture` by 1.6 ps at SS and 1.4 ps at FF, on one path from g3 into g0 (1
-and 2 of 40,559 endpoints). Every other sign-off check that applies passes
-(six have nothing to judge here: frozen, antenna, rebuilt, levels, faults and
-record), among them
-setup and hold in `func` and `shift` at every corner, the static IR drop,
-DRC, LVS, equivalence and the gate-level bench, and so do the project's own
-checks: clock spread, port registers, shift IR, the scan shift simulation,
-chain balance and the SLVT share. One own item stays open as well: sign-off's
-port_skew figures put the port registers 31.3 ps from the mean arrival at FF,
-where the own check reads 21.6 ps against the specification's 30 ps. The two
-count from different means: the own check from the port registers' own, as
-the specification words it, and sign-off from the mean of all `clk`
-registers that the port budgets count from. Both stand in `signoff/pending` with their
-causes. The whole run ended in SIGNOFF FAIL, because the pending list still
-held three rows of route-r2 that now pass; with the list brought up to date,
-`signoff run --only electrical,slack,ir` on the same layout gives `open` for
-the capture hold and passes the rest. The
-ECO stage lists the hold misses of the test modes one corner at a time and
-delays them, buffers the outputs that had no buffer of their own, clocks
-eight SRAMs one buffer later and moves the 22 latest port registers to
-earlier leaves below their own clock gate; it then routes every net again.
-The database of route-r2 was not rebuilt after the bump feed points moved
-into a script of their own, and its stamps were renamed by hand
-(`runs/eco-r2.rst`). The RTL is frozen at commit 854f7d9: a later RTL change
-needs a reason from a report, a review or a failing test.
+**Status: not signed off.** The design was built from the RTL to the routed
+layout in an empty build folder (run route-r3) and repaired by the ECO
+stage (run eco-r5). The whole sign-off run on that layout gives **SIGNOFF
+PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record have nothing to judge here), with setup and hold met in `func`,
+`shift` and `capture` at SS, TT and FF. One of the project's own checks
+misses, so the design is not signed off: `make skew` puts six port
+registers of the tombstone check 30.4 to 31.6 ps after the mean clock
+arrival of every `clk` register at FF, by their late arrival, against the
+specification's 30 ps. Sign-off's port_skew items, which take each register
+midway between its early and late arrival, read 29.5 ps there. The item
+stands in `signoff/pending` with its cause. Every other own check passes:
+clock spread, the port registers against their own mean, shift IR, the
+scan shift simulation, chain balance and the SLVT share. The ECO stage
+lists the hold misses of the test modes one corner at a time and delays
+them, buffers the outputs that had no buffer of their own, clocks eight
+SRAMs one buffer later, takes balancing buffers out of the register tree
+above late port registers and moves ten more of them to an earlier leaf
+within 40 um; it then routes every net again. The RTL is frozen at commit
+854f7d9: a later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and measured figures
 
-Figures of the routed layout come from the sign-off run on eco-r3 (commit
-26f9d76, `signoff run signoff/qcmp.toml -j 6 --record`) and from the
+Figures of the routed layout come from the sign-off run on eco-r5 (commit
+cf59c7d, `signoff run signoff/qcmp.toml -j 6 --record`) and from the
 project's own scripts at the same commit, run on the same layout.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r3 sign-off run, 26f9d76 |
-| Bench runs on the RTL | all pass | 12 of 12 | eco-r3 sign-off run, 26f9d76 |
-| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r3 sign-off run, 26f9d76 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r3 sign-off run, 26f9d76 |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r3 sign-off run, 26f9d76 |
-| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 26f9d76 |
-| Placed cells | about 50,000 | 49,298 placed; 66,276 after the ECO, with the clock tree, the flow's 2,118 hold delay cells and the ECO's 211 new cells | route-r2 and eco-r3, 26f9d76 |
-| Starting utilization | 53% | 53.0% | route-r2, da37008 |
-| Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r3, 26f9d76 |
-| SLVT share | at most 25% | 15.7% of 66,276 cells | eco-r3, 26f9d76 |
-| Scan chains balanced | 16 within 5% | 823 to 824 flops | eco-r3, 26f9d76 |
-| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | eco-r3, 26f9d76 |
-| Setup slack, every mode, SS | 0 ps | `func` +6.8 ps (SS), +148.7 (TT), +218.2 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, passing | eco-r3 sign-off run, 26f9d76 |
-| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +17.4, +8.8 and +1.0 ps; `shift` +20.7, +8.8 and +1.0 ps; `capture` -1.6 ps at SS (1 endpoint), +1.2 at TT, -1.4 at FF (2 endpoints) | eco-r3 sign-off run, 26f9d76 |
-| Skew, `clk` and each shift group | 80 ps | `clk` 72.7 ps at SS, 60.9 at TT, 65.6 at FF; groups 23.8 to 45.7 ps; `reg_clk` 13.2 to 14.0 ps | eco-r3 (`make skew`), 26f9d76 |
-| Port registers, from their mean arrival in `func` | 30 ps at every corner | `clk` 19.5, 17.6 and 21.6 ps at SS, TT and FF over 1,348 registers; `reg_clk` 8.9 to 9.8 ps (`make skew`); sign-off's port_skew items, counted from the mean of all `clk` registers, read 26.2, 27.3 and 31.3 ps against its window of 46.9 ps, over 30 ps at FF (`signoff/pending`) | eco-r3, 26f9d76 |
-| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS, worst at the new SRAM clock buffers by the north edge; fed under the whole of each 16 um bump pad (at every bar and strap crossing), where route-r2 fed at one point a pad read 2.85% and 2.67% | eco-r3 sign-off run, 26f9d76 |
-| Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r3 (`make shift-ir`), 26f9d76 |
-| Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r3 sign-off run, 26f9d76 |
+| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r5 sign-off run, cf59c7d |
+| Bench runs on the RTL | all pass | 12 of 12 | eco-r5 sign-off run, cf59c7d |
+| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r5 sign-off run, cf59c7d |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r5 sign-off run, cf59c7d |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r5 sign-off run, cf59c7d |
+| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, cf59c7d |
+| Placed cells | about 50,000 | 49,298 placed; 66,441 after the ECO, with the clock tree, the flow's 2,118 hold delay cells and the ECO's new cells | route-r3 and eco-r5, cf59c7d |
+| Starting utilization | 53% | 53.0% | eco-r5 (`make check-final`), cf59c7d |
+| Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r5, cf59c7d |
+| SLVT share | at most 25% | 15.6% of 66,441 cells | eco-r5, cf59c7d |
+| Scan chains balanced | 16 within 5% | 823 to 824 flops | eco-r5, cf59c7d |
+| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | eco-r5, cf59c7d |
+| Setup slack, every mode, SS | 0 ps | `func` +3.2 ps (SS), +167.3 (TT), +233.6 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, passing | eco-r5 sign-off run, cf59c7d |
+| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +19.5, +15.3 and +5.6 ps; `shift` +20.9, +18.4 and +10.4 ps; `capture` +0.45, +3.2 and +0.52 ps | eco-r5 sign-off run, cf59c7d |
+| Skew, `clk` and each shift group | 80 ps | `clk` 71.6 ps at SS, 59.7 at TT, 62.9 at FF; groups 23.5 to 51.1 ps; `reg_clk` and `test_clk` 13.1 to 13.9 ps | eco-r5 (`make skew`), cf59c7d |
+| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 54.1 ps | eco-r5 sign-off run, cf59c7d |
+| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 18.3, 17.4 and 22.4 ps from their own mean at SS, TT and FF; 23.7, 25.7 and **31.6 ps** from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals; six over at FF, `signoff/pending`); sign-off's port_skew items, midway between early and late arrivals, 24.4, 24.1 and 29.5 ps; `reg_clk` 8.5 to 9.6 ps | eco-r5, cf59c7d |
+| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | eco-r5 sign-off run, cf59c7d |
+| Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r5 (`make shift-ir`), cf59c7d |
+| Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r5 sign-off run, cf59c7d |
 
 The runs, their figures and what each decided are in `runs/`.
 
@@ -100,7 +94,7 @@ targets:
 | `make skew`, `make shift-ir` | clock spread per mode and corner (80 ps), port registers against their mean arrival in `func` (30 ps), and shift-mode IR drop (3% a rail); `skew-bad` and `shift-ir-bad` show each failing |
 | `make power-sources` | writes the bump feed points of the sign-off configuration again from the routed layout (the floorplan writes them too) |
 | `make check-final`, `make scan-sim-final` | floorplan, scan and SLVT targets, and the scan shift simulation, on the routed layout; `scan-sim-bad` shows the simulation failing on a broken chain and on SRAMs enabled in shift |
-| `make views` | hand-off views under `build/views/`: GDS, LEF, netlist, SPEF, and a timing model with its SDC for each mode and corner |
+| `make views` | hand-off views under `build/qcmp/views/`: GDS, LEF, netlist, SPEF, and a timing model with its SDC for each mode and corner |
 | `make chains`, `make scan-sim` | the chain view and the scan shift simulation on the placed database |
 | `make early`, `make check-floorplan` | constraints and floorplan checks on the placed database |
 
