@@ -120,7 +120,7 @@ routed layout of run route-r3.
      - ``signoff run --early``, the whole sign-off run's slack in ``shift``,
        the scan shift simulation (functional inputs have no effect in shift)
      - passes: ``signoff run --early`` passed on the placed database of
-       route-r2, and in the sign-off run of
+       a CI rehearsal at commit cf59c7d, and in the sign-off run of
        eco-r5 shift setup and hold pass at every corner (route-r2 missed
        hold at two scan inputs of the register domain, which the ECO
        delayed). The scan shift simulation on the eco-r5 netlist passes

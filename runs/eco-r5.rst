@@ -15,7 +15,7 @@ The target lists, the four clock pads taken out, the eight output buffers
 and the eight SRAM clock buffers were those of eco-r4. Ten port registers
 moved to ``clknet_leaf_6_clk_g0_regs``, 21.2 to 37.5 um away, which then
 held its limit of ten more registers. Twelve were left late, each
-29.1 to 32.0 ps after the mean of every ``clk`` register by the ECO's
+28.1 to 32.0 ps after the mean of every ``clk`` register by the ECO's
 reading, because no other leaf with room lay within 40 um:
 
 .. code-block:: text
@@ -57,7 +57,7 @@ register at SS, TT and FF:
 ``make -j 4 -k NUM_CORES=1 check-final skew skew-bad shift-ir shift-ir-bad
 scan-sim-final scan-sim-bad`` at cf59c7d gave the expected result for every
 target but one. ``make skew`` fails at FF, where six port registers that
-the ECO left unmoved come 30.4 to 31.6 ps after the mean of every ``clk``
+the ECO left unmoved come 30.3 to 31.6 ps after the mean of every ``clk``
 register by their late arrival, the measure that the script takes:
 
 .. code-block:: text

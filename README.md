@@ -23,7 +23,7 @@ PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
 record have nothing to judge here), with setup and hold met in `func`,
 `shift` and `capture` at SS, TT and FF. One of the project's own checks
 misses, so the design is not signed off: `make skew` puts six port
-registers of the tombstone check 30.4 to 31.6 ps after the mean clock
+registers of the tombstone check 30.3 to 31.6 ps after the mean clock
 arrival of every `clk` register at FF, by their late arrival, against the
 specification's 30 ps. Sign-off's port_skew items, which take each register
 midway between its early and late arrival, read 29.5 ps there. The item
