@@ -321,15 +321,6 @@ taken off before the tree is built and each SRAM gets a buffer beside its
 pins, fed from a net a few levels above the nearest free g2 leaf, so that the
 balancing pads it like any register branch.
 
-Before it pads, the step splits every net of the tree whose wire delay at the
-slow corner exceeds 30 ps. Loads within 25 um of the driver stay on it, and
-each group of at least two farther loads gets a buffer at its centre. Wire
-delay hardly changes from SS to FF while cell delay roughly halves, so a
-branch that owes much of its delay to one long wire, balanced against branches
-of cells at SS, arrives late at FF. In route-r3 three such nets (38 to 72 ps
-of wire at SS) put port registers of the tombstone check up to 32 ps after
-the mean ``clk`` arrival at FF.
-
 The tree builder also balances the four ``clk`` roots by padding the net from
 the ``clk`` pin ahead of them. ``test_clk`` enters the roots after that
 padding, so in capture the groups would be apart by the padding each root

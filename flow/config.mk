@@ -78,12 +78,6 @@ export PRE_CTS_TCL            = $(QCMP_HOOKS)/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 export QCMP_SRAM_CLOCK_LEVELS = 3
-# Clock nets with more wire delay than this at SS (ps) get a buffer for each
-# group of far loads, loads within the radius (um) of the driver or of the
-# group's farthest load. In route-r3 three nets over 35 ps left port
-# registers at FF 30 ps after the mean; the next lay under 25 ps.
-export QCMP_CLOCK_WIRE_LIMIT   = 30
-export QCMP_CLOCK_GROUP_RADIUS = 25
 export QCMP_PAD_THRESHOLD     = 15
 export QCMP_PAD_STEP          = 35
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -11,15 +11,15 @@ namespace eval qcmp_clock {
   variable count 0
 }
 
-# Name a new pad or split buffer
-proc qcmp_clock::next_name {{prefix qcmp_clock_pad_}} {
+# Name a new pad buffer
+proc qcmp_clock::next_name {} {
   variable block
   variable count
   incr count
-  while {[$block findInst "$prefix$count"] ne "NULL"} {
+  while {[$block findInst "qcmp_clock_pad_$count"] ne "NULL"} {
     incr count
   }
-  return "$prefix$count"
+  return "qcmp_clock_pad_$count"
 }
 
 # Output pin of a cell that passes the clock on, or "" for a sink
@@ -149,10 +149,10 @@ proc qcmp_clock::all_sinks {roots} {
 # Insert a buffer between a net and some of its loads
 # A buffer that takes every load sits by the driver and drives the wire as
 # the driver did. One that takes a few registers sits at their centre.
-proc qcmp_clock::insert {net loads cell at_driver {prefix qcmp_clock_pad_}} {
+proc qcmp_clock::insert {net loads cell at_driver} {
   variable block
   variable db
-  set name [next_name $prefix]
+  set name [next_name]
   set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
@@ -458,79 +458,4 @@ proc qcmp_clock::connect_srams {pins root levels} {
     puts [format "clock_balance: %s/%s on %s through %s, leaf driver %.1f um away" $inst_name $pin_name \
       [$feed getName] $name [expr {$best_distance / double($dbu)}]]
   }
-}
-
-# Buffer the far loads of long clock nets
-# A branch whose delay lies mostly in one long wire balances against branches
-# of cells at SS only: wire delay hardly changes with the corner, so at FF
-# such a branch ends up 30 ps later than the rest. Every net of the tree whose
-# wire delay at SS exceeds the limit keeps its loads near the driver, and each
-# group of at least two far loads gets a buffer at its centre.
-proc qcmp_clock::split_long {roots limit radius} {
-  variable block
-  variable children
-  walk_roots $roots
-  set dbu [$block getDbUnitsPerMicron]
-  set split 0
-  foreach net [array names children] {
-    set driver [driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set start [get_property [sta::find_pin [pin_name $driver]] arrival_max_rise]
-    set wire 0.0
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lappend loads $iterm
-      set arrival [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
-      if {[string is double -strict $arrival] && [string is double -strict $start]} {
-        set wire [expr {max($wire, $arrival - $start)}]
-      }
-    }
-    if {$wire <= $limit} {
-      continue
-    }
-
-    # Group the far loads around the farthest one left
-    lassign [$driver getAvgXY] found dx dy
-    set far {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {$distance > $radius * $dbu} {
-        lappend far [list $distance $x $y $iterm]
-      }
-    }
-    set far [lsort -real -decreasing -index 0 $far]
-    set groups 0
-    while {[llength $far] > 0} {
-      lassign [lindex $far 0] distance sx sy
-      set group {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry distance x y iterm
-        if {abs($x - $sx) + abs($y - $sy) <= $radius * $dbu} {
-          lappend group $iterm
-        } else {
-          lappend rest $entry
-        }
-      }
-      set far $rest
-      if {[llength $group] >= 2} {
-        insert $net $group BUFx12f_ASAP7_75t_L 0 qcmp_clock_split_
-        incr groups
-      }
-    }
-    incr split $groups
-    puts [format "clock_balance: %s has %.1f ps of wire to %d loads, %d far groups buffered" \
-      [$net getName] $wire [llength $loads] $groups]
-  }
-  return $split
-}
-
-proc qcmp_clock::pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

@@ -17,9 +17,6 @@ set clock_roots {}
 foreach group {0 1 2 3} {
   lappend clock_roots [qcmp_clock::root_net u_root_g$group/u_mode_mux]
 }
-set split [qcmp_clock::split_long $clock_roots $::env(QCMP_CLOCK_WIRE_LIMIT) $::env(QCMP_CLOCK_GROUP_RADIUS)]
-puts "clock_balance: $split split buffers inserted"
-estimate_parasitics -placement
 set clock_target [qcmp_clock::balance clk $clock_roots $::env(QCMP_PAD_THRESHOLD) $::env(QCMP_PAD_STEP) 4 12]
 
 # Delay the register domain to the same target. Capture clocks both domains
