@@ -104,8 +104,10 @@ routed layout of run route-r3.
        late arrivals, six registers over 30 ps at FF
        (``signoff/pending``), where the sign-off clocks check, midway
        between early and late arrivals, reads 24.4, 24.1 and 29.5 ps and
-       passes in every mode. Every output port has a buffer. Setup and hold
-       pass in ``shift`` and ``capture`` at every corner.
+       passes in every mode. Route-r4, which split long clock nets before
+       balancing, read 43.2 ps after routing and was taken out. Every output
+       port has a buffer. Setup and hold pass in ``shift`` and ``capture`` at
+       every corner.
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF

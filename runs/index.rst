@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - route-r4
+     - b68ec41
+     - rebuilt from route-r3's placement with long clock nets split, routed; ECO stopped in repair_design, no sign-off run
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - route-r4.rst
    * - eco-r5
      - cf59c7d
      - ECO on route-r3, routed, GDS, whole sign-off run (SIGNOFF PASS)

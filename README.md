@@ -27,7 +27,11 @@ registers of the tombstone check 30.3 to 31.6 ps after the mean clock
 arrival of every `clk` register at FF, by their late arrival, against the
 specification's 30 ps. Sign-off's port_skew items, which take each register
 midway between its early and late arrival, read 29.5 ps there. The item
-stands in `signoff/pending` with its cause. Every other own check passes:
+stands in `signoff/pending` with its cause: the balancing step judges the
+tree at SS alone on estimated wires, and the leaves behind one long clock
+net, with 54 ps of wire, arrive late at FF. Three attempts have missed it
+(eco-r4, eco-r5 and route-r4, whose split of long clock nets made the
+routed tree worse and was taken out), so the layout of eco-r5 stands. Every other own check passes:
 clock spread, the port registers against their own mean, shift IR, the
 scan shift simulation, chain balance and the SLVT share. The ECO stage
 lists the hold misses of the test modes one corner at a time and delays
