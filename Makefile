@@ -5,6 +5,7 @@ NUM_CORES ?= 4
 BUILD     := build/qcmp
 WORK      := $(CURDIR)/$(BUILD)
 RESULTS   := $(WORK)/results/asap7/qcmp/base
+SPLIT     := $(WORK)/results/asap7/qcmp/split
 FINAL     := $(WORK)/results/asap7/qcmp/eco
 STAMPS    := $(BUILD)/stamps
 
@@ -29,10 +30,12 @@ PLACE_HASH     := $(call hash,-v $(FLOORPLAN_HASH) -s Placement \
 CTS_HASH       := $(call hash,-v $(PLACE_HASH) -s "Clock tree" flow/hooks/pre_cts.tcl \
   flow/hooks/post_cts.tcl flow/hooks/clock_balance.tcl)
 ROUTE_HASH     := $(call hash,-v $(CTS_HASH) -s Routing -s Reports flow/hooks/layer_rc.tcl)
-ECO_HASH       := $(call hash,-v $(ROUTE_HASH) -s ECO flow/eco.tcl flow/eco_targets.tcl flow/eco_route.tcl \
+SPLIT_HASH     := $(call hash,-v $(ROUTE_HASH) -s "Clock split" flow/clock_split.tcl flow/eco_route.tcl \
+  constraints/qcmp_func.sdc)
+ECO_HASH       := $(call hash,-v $(SPLIT_HASH) -s ECO flow/eco.tcl flow/eco_targets.tcl flow/eco_route.tcl \
   constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
-.PHONY: synth floorplan place cts route eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
+.PHONY: synth floorplan place cts route split eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
   cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views check-slvt-bad check-final func-ir-view picture power-sources
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -40,6 +43,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
+split: $(STAMPS)/split.$(SPLIT_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
 
 # Synthesize
@@ -77,9 +81,28 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 # Global and detailed routing, fill and the final report. The GDS is
 # streamed after the ECO.
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
-	rm -f $(STAMPS)/route.* $(STAMPS)/eco.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/split.* $(STAMPS)/eco.*
 	$(ORFS) clean_route clean_finish
 	$(ORFS) do-route do-finish
+	touch $@
+
+# Clock split on the routed database: buffer the far loads of long clock
+# wires above late port registers, then route again with the flow's steps.
+# The ECO starts from its result, or from the routed database unchanged.
+SPLIT_ORFS := $(ORFS) FLOW_VARIANT=split
+
+$(STAMPS)/split.$(SPLIT_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/split.* $(STAMPS)/eco.*
+	rm -rf $(SPLIT)
+	mkdir -p $(SPLIT)
+	$(SPLIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_split.tcl RUN_LOG_NAME_STEM=clock_split \
+	  CORNERS=fast QCMP_BASE_DB=$(RESULTS)/6_final.odb
+	if [ -f $(SPLIT)/5_0_eco.odb ]; then \
+	  $(SPLIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=split_route && \
+	  $(SPLIT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish; \
+	else \
+	  cp $(RESULTS)/6_final.* $(SPLIT)/; \
+	fi
 	touch $@
 
 # Timing ECO on the routed database: list the hold misses of the test
@@ -89,23 +112,23 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
 ECO_TARGETS := $(BUILD)/eco_targets
 
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/split.$(SPLIT_HASH)
 	rm -f $(STAMPS)/eco.*
 	rm -rf $(FINAL) $(ECO_TARGETS)
 	mkdir -p $(FINAL) $(ECO_TARGETS)
 	pids=""; for mode in capture shift; do for corner in slow fast; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_targets.tcl RUN_LOG_NAME_STEM=eco_targets_$${mode}_$$corner \
-	    CORNERS=$$corner QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=$$mode \
+	    CORNERS=$$corner QCMP_BASE_DB=$(SPLIT)/6_final.odb QCMP_MODE=$$mode \
 	    QCMP_SDC=$(CURDIR)/constraints/qcmp_$$mode.sdc QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/$${mode}_$$corner.txt & \
 	  pids="$$pids $$!"; \
 	done; done; for corner in slow fast; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_targets.tcl RUN_LOG_NAME_STEM=eco_arrivals_$$corner \
-	    CORNERS=$$corner QCMP_BASE_DB=$(RESULTS)/6_final.odb QCMP_MODE=func \
+	    CORNERS=$$corner QCMP_BASE_DB=$(SPLIT)/6_final.odb QCMP_MODE=func \
 	    QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc QCMP_HOLD_TARGETS=$(CURDIR)/$(ECO_TARGETS)/func_$$corner.arrivals & \
 	  pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || exit 1; done
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  QCMP_BASE_DB=$(RESULTS)/6_final.odb "QCMP_HOLD_TARGETS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.txt)" \
+	  QCMP_BASE_DB=$(SPLIT)/6_final.odb "QCMP_HOLD_TARGETS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.txt)" \
 	  "QCMP_ARRIVALS=$$(echo $(CURDIR)/$(ECO_TARGETS)/*.arrivals)"
 	if [ -f $(FINAL)/5_0_eco.odb ]; then \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route; \
@@ -113,7 +136,7 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	if [ -f $(FINAL)/5_1_grt.odb ]; then \
 	  $(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
 	else \
-	  $(ORFS) do-gds && cp $(RESULTS)/6_final.* $(FINAL)/; \
+	  $(SPLIT_ORFS) do-gds && cp $(SPLIT)/6_final.* $(FINAL)/; \
 	fi
 	touch $@
 

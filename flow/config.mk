@@ -94,6 +94,16 @@ export SETUP_SLACK_MARGIN     = 20
 export GDS_ALLOW_EMPTY     = fakeram_256x64
 export SKIP_REPORT_METRICS = 1
 
+# Clock split
+# flow/clock_split.tcl gives a buffer beside the driver to the far loads of
+# a clock net whose wire to a late port register's branch takes more than
+# this at FF (ps), the loads within the radius (um) of that branch.
+# Route-r3's clknet_1_1__leaf_clk_g0_regs took 54 ps; the next such net, 35.
+export QCMP_SPLIT_WIRE_LIMIT = 40
+export QCMP_SPLIT_RADIUS     = 25
+# Least gain at FF (ps) for which a split buffer stays
+export QCMP_SPLIT_GAIN       = 5
+
 # ECO
 # flow/eco.tcl repairs the routed database against extracted wires, so the
 # margins are small. Only a miss within them changes the layout, and the
