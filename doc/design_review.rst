@@ -105,7 +105,9 @@ routed layout of run route-r3.
        (``signoff/pending``), where the sign-off clocks check, midway
        between early and late arrivals, reads 24.4, 24.1 and 29.5 ps and
        passes in every mode. Route-r4, which split long clock nets before
-       balancing, read 43.2 ps after routing and was taken out. Every output
+       balancing, read 43.2 ps after routing and was taken out. Eco-r6, with a
+       clock split stage on the routed layout, reads 23.8, 22.8 and 24.4 ps
+       (``make skew``, pass), with no whole sign-off run yet. Every output
        port has a buffer. Setup and hold pass in ``shift`` and ``capture`` at
        every corner.
    * - R6

@@ -321,6 +321,17 @@ taken off before the tree is built and each SRAM gets a buffer beside its
 pins, fed from a net a few levels above the nearest free g2 leaf, so that the
 balancing pads it like any register branch.
 
+The balancing reads the slow corner alone, on estimated wires. Wire delay
+hardly changes from SS to FF while cell delay roughly halves, so a branch that
+owes much of its delay to one long wire arrives late at FF. A stage on the
+routed layout therefore reads the arrivals at FF on extracted wires, and on
+every clock net with more than 40 ps of wire above a port register that lies
+more than 22 ps after the mean ``clk`` arrival, it hangs the far loads near
+that register's branch on a new buffer beside the driver. The wire then
+carries only that branch, and delay moves from the wire to a cell. A buffer
+stays only where the placement estimate shows its loads at least 5 ps
+earlier at FF. The design is then routed again before the timing ECO.
+
 The tree builder also balances the four ``clk`` roots by padding the net from
 the ``clk`` pin ahead of them. ``test_clk`` enters the roots after that
 padding, so in capture the groups would be apart by the padding each root

@@ -95,5 +95,15 @@ What follows
 * The port register item stays open with its best figure, eco-r5's 31.6 ps
   at FF (``signoff/pending``). Three different attempts have missed it.
 * A fix must judge the tree on routed or globally routed wires at both SS
-  and FF: balancing again after global routing with its parasitics, or in the
-  ECO against extracted wires, with long clock nets kept on M6 and M7.
+  and FF. A timing session on the eco-r5 layout, with the placement estimate
+  (which matched the extracted wire of this net within 3 ps), tried one
+  buffer for leaves 7, 8 and 9 on ``clknet_1_1__leaf_clk_g0_regs``, placed in
+  turn at the three leaves' centre, at the driver and halfway. At the centre
+  the leaves came 2.5 to 4.7 ps later at FF and 12 ps later at SS. At the
+  driver they came 9.4 to 13.4 ps after the mean at FF in place of 21.9 to
+  23.4, and within 3.5 ps of it at SS, as before; the other leaves of the
+  net came 9 to 17 ps earlier at both corners. Such a buffer needs a stage
+  of its own on the routed database, ahead of the ECO's target lists, since
+  it moves the clock of about 140 registers in every mode and the ECO's
+  session would not see the new wires. That stage built eco-r6
+  (``eco-r6.rst``).

@@ -31,7 +31,13 @@ stands in `signoff/pending` with its cause: the balancing step judges the
 tree at SS alone on estimated wires, and the leaves behind one long clock
 net, with 54 ps of wire, arrive late at FF. Three attempts have missed it
 (eco-r4, eco-r5 and route-r4, whose split of long clock nets made the
-routed tree worse and was taken out), so the layout of eco-r5 stands. Every other own check passes:
+routed tree worse and was taken out). A fourth, a clock split stage on the
+routed layout ahead of the ECO (`make split`), built eco-r6 at commit
+219be72: there `make skew` passes, with the port registers 23.8, 22.8 and
+24.4 ps from the mean of every `clk` register at SS, TT and FF, and
+sign-off's slack check passes all 54 items. No whole sign-off run has been
+made on eco-r6 yet, so the figures below stay those of eco-r5, and the
+current commit rebuilds eco-r6. Every other own check passes:
 clock spread, the port registers against their own mean, shift IR, the
 scan shift simulation, chain balance and the SLVT share. The ECO stage
 lists the hold misses of the test modes one corner at a time and delays
@@ -93,7 +99,7 @@ targets:
 | `make four-state` | Icarus simulation in which no control output may be unknown after reset |
 | `make bench` | the bench on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
-| `make cts`, `make route`, `make eco` | clock tree with its balancing step, routing and the final report, then the timing ECO with its routing, report and GDS |
+| `make cts`, `make route`, `make split`, `make eco` | clock tree with its balancing step, routing and the final report, the clock split on the routed layout with its routing, then the timing ECO with its routing, report and GDS |
 | `make signoff` | rebuilds what changed, runs the own checks below on the routed layout and the whole sign-off run |
 | `make skew`, `make shift-ir` | clock spread per mode and corner (80 ps), port registers against their mean arrival in `func` (30 ps), and shift-mode IR drop (3% a rail); `skew-bad` and `shift-ir-bad` show each failing |
 | `make power-sources` | writes the bump feed points of the sign-off configuration again from the routed layout (the floorplan writes them too) |
