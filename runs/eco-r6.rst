@@ -81,9 +81,28 @@ registers included:
    func fast clk_port_registers_all 1348 mean 274.4 worst 24.4 at g_run[2].u_run_port/pin_data[36]$_DFF_P_/CLK limit 30.0 over 0 pass
 
 ``signoff run signoff/qcmp.toml --only slack -j 6`` passes all 54 items in
-265 s. The whole sign-off run, with its clocks check (port_skew and clock
-pin slew), and the other own checks were not run on this layout in this
-session.
+265 s. ``make -j 4 -k NUM_CORES=1 check-final shift-ir shift-ir-bad
+skew-bad scan-sim-final scan-sim-bad`` at 97266b4 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-final``
+     - pass; SLVT 10,383 of 66,393 cells (15.6%), chains 823 to 824
+   * - ``make shift-ir`` (3% a rail)
+     - pass, 0.761% on VDD and 0.689% on VSS
+   * - ``make scan-sim-final``
+     - pass, 32 of 32 steps in 1,242 s
+   * - ``make skew-bad``, ``make shift-ir-bad``
+     - fail as they must
+   * - ``make scan-sim-bad``
+     - the broken chain fails 7 of 32 steps as it must; the run with the
+       SRAM enables tied high had not ended when this record was written
+
+The whole sign-off run, with its clocks check (port_skew and clock pin
+slew), was not made on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +135,15 @@ session.
      - 51.1
      - 54.2
 
+``make picture`` drew ``eco-r6.png``.
+
 What follows
 ------------
 
-* Run the whole sign-off run on eco-r6 (``make signoff``), with the own
-  checks that were left out here (``check-final``, ``shift-ir``,
-  ``scan-sim-final`` and the bad-input runs), then record it with
-  ``--record`` and take the port register row out of ``signoff/pending`` if
-  nothing misses. Capture hold at FF (+0.34 ps) is as thin as on eco-r5.
+* Run the whole sign-off run on eco-r6 (``make signoff``) and the SRAM half
+  of ``scan-sim-bad``, then record it with ``--record`` and take the port
+  register row out of ``signoff/pending`` if nothing misses. Capture hold at
+  FF (+0.34 ps) is as thin as on eco-r5.
 * The split stage routes the whole design a second time (70 minutes). Folding
   the split into the clock tree step needs a judgement at FF on routed wires,
   which route-r4 showed the placement estimate does not give for every net.
