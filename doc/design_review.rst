@@ -96,20 +96,21 @@ routed layout of run route-r3.
        30 ps of their mean arrival at every corner.
      - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
        electrical), the skew script for the port-register spread
-     - partly open. On eco-r5 every port register is in g0, and in ``func``
+     - open until a whole sign-off run on eco-r6 (commit 219be72), whose
+       clocks check has not run. On eco-r5 every port register is in g0, and in ``func``
        the ``clk`` port registers lie within 18.3, 17.4 and 22.4 ps of their
        own mean arrival at SS, TT and FF (``make skew``, 1,348 registers).
        From the mean arrival of every ``clk`` register, which the port
        budgets count from, the same script reads 23.7, 25.7 and 31.6 ps by
-       late arrivals, six registers over 30 ps at FF
-       (``signoff/pending``), where the sign-off clocks check, midway
+       late arrivals, six registers over 30 ps at FF, where the sign-off
+       clocks check, midway
        between early and late arrivals, reads 24.4, 24.1 and 29.5 ps and
        passes in every mode. Route-r4, which split long clock nets before
        balancing, read 43.2 ps after routing and was taken out. Eco-r6, with a
        clock split stage on the routed layout, reads 23.8, 22.8 and 24.4 ps
-       (``make skew``, pass), with no whole sign-off run yet. Every output
-       port has a buffer. Setup and hold pass in ``shift`` and ``capture`` at
-       every corner.
+       from the mean of every ``clk`` register (``make skew``, pass), and
+       sign-off's slack check passes in every mode at every corner. Every
+       output port has a buffer.
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF

@@ -30,7 +30,7 @@ figure.
      - clock split split-r1 and ECO on route-r3, routed, GDS, sign-off slack check only
      - +6.0
      - 0
-     - +0.34
+     - +8.4
      - 0
      - 0
      - -

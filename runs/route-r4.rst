@@ -94,6 +94,7 @@ What follows
 
 * The port register item stays open with its best figure, eco-r5's 31.6 ps
   at FF (``signoff/pending``). Three different attempts have missed it.
+  (The fourth, eco-r6, passed it.)
 * A fix must judge the tree on routed or globally routed wires at both SS
   and FF. A timing session on the eco-r5 layout, with the placement estimate
   (which matched the extracted wire of this net within 3 ps), tried one

@@ -97,9 +97,9 @@ foreach clock [all_clocks] {
 # Port registers in func: within QCMP_PORT_SPREAD_LIMIT (ps) of their mean
 # arrival, for each clock, and of the mean of every register of the clock.
 # A port register has a timed path from an input port that is not a clock,
-# or to an output port. flow/eco_targets.tcl finds the same set for the ECO
-# to bring the latest of them forward, so a change to the definition
-# belongs in both.
+# or to an output port. flow/eco_targets.tcl and flow/clock_split.tcl find
+# the same set for the ECO and the split stage to bring the latest of them
+# forward, so a change to the definition belongs in all three.
 if {$::env(QCMP_MODE) eq "func" && [info exists ::env(QCMP_PORT_SPREAD_LIMIT)]} {
   set port_limit $::env(QCMP_PORT_SPREAD_LIMIT)
   set clock_ports {}

@@ -9,44 +9,45 @@ block is one flat ASAP7 level, `qcmp`, at 0.9375 ns (1066.7 MHz), with ten
 256x64 SRAMs, full scan on four staggered shift-clock groups, MBIST and clock
 gating.
 
-![Routed block, run eco-r5](runs/eco-r5.png)
+![Routed block, run eco-r6](runs/eco-r6.png)
 
-The picture (`make picture`) shows run eco-r5 (195.6 um x 150.1 um) routed,
+The picture (`make picture`) shows run eco-r6 (195.6 um x 150.1 um) routed,
 over its placement density: the row of ten SRAMs along the north edge in mirrored
 pairs, and the logic below them, densest over the south band where the 1,310
 pins of the run, tombstone and output ports lie.
 
-**Status: not signed off.** The design was built from the RTL to the routed
-layout in an empty build folder (run route-r3) and repaired by the ECO
-stage (run eco-r5). The whole sign-off run on that layout gives **SIGNOFF
-PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record have nothing to judge here), with setup and hold met in `func`,
-`shift` and `capture` at SS, TT and FF. One of the project's own checks
-misses, so the design is not signed off: `make skew` puts six port
-registers of the tombstone check 30.3 to 31.6 ps after the mean clock
-arrival of every `clk` register at FF, by their late arrival, against the
-specification's 30 ps. Sign-off's port_skew items, which take each register
-midway between its early and late arrival, read 29.5 ps there. The item
-stands in `signoff/pending` with its cause: the balancing step judges the
-tree at SS alone on estimated wires, and the leaves behind one long clock
-net, with 54 ps of wire, arrive late at FF. Three attempts have missed it
-(eco-r4, eco-r5 and route-r4, whose split of long clock nets made the
-routed tree worse and was taken out). A fourth, a clock split stage on the
-routed layout ahead of the ECO (`make split`), built eco-r6 at commit
-219be72: there `make skew` passes, with the port registers 23.8, 22.8 and
-24.4 ps from the mean of every `clk` register at SS, TT and FF, and
-sign-off's slack check passes all 54 items. No whole sign-off run has been
-made on eco-r6 yet, so the figures below stay those of eco-r5, and the
-current commit rebuilds eco-r6. Every other own check passes:
-clock spread, the port registers against their own mean, shift IR, the
-scan shift simulation, chain balance and the SLVT share. The ECO stage
-lists the hold misses of the test modes one corner at a time and delays
-them, buffers the outputs that had no buffer of their own, clocks eight
-SRAMs one buffer later, takes balancing buffers out of the register tree
-above late port registers and moves ten more of them to an earlier leaf
-within 40 um; it then routes every net again. The RTL is frozen at commit
-854f7d9: a later RTL change needs a reason from a report, a review or a
-failing test.
+**Status: not signed off.** The current commit builds run eco-r6: the
+layout of route-r3 (built from the RTL in an empty build folder), a clock
+split stage on it (`make split`, run split-r1) and the ECO stage. No whole
+sign-off run has been made on eco-r6, so the design is not signed off. On
+eco-r6 sign-off's slack check passes all 54 items (setup and hold in
+`func`, `shift` and `capture` at SS, TT and FF), and the project's own
+checks pass: `make skew` puts the port registers 23.8, 22.8 and 24.4 ps
+from the mean clock arrival of every `clk` register at SS, TT and FF
+(specification 30 ps), and clock spread, shift IR, the scan shift
+simulation, chain balance and the SLVT share pass as well. The SRAM half of
+`make scan-sim-bad` was stopped before it ended. Sign-off's clocks check
+(port_skew and clock pin slew) has not been run on eco-r6.
+
+The last whole sign-off run was made on eco-r5 (commit cf59c7d) and gave
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record have nothing to judge here), and the figures below are that
+run's. On eco-r5 `make skew` missed: six port registers of the tombstone
+check lay 30.3 to 31.6 ps after the mean `clk` arrival at FF. The cause is
+that the balancing step judges the tree at SS alone on estimated wires, so
+the leaves behind one long clock net, with 54 ps of wire, arrived late at FF.
+Three attempts missed it (eco-r4, eco-r5, and route-r4, whose split of long
+clock nets before routing made the routed tree worse and was taken out). The
+split stage on the routed layout gives those leaves a buffer of their own
+beside the net's driver, which moves their delay from the wire into a cell,
+and eco-r6 has no port register over 24.4 ps. With that, `signoff/pending`
+holds no row. The ECO stage lists the hold misses of the test modes one
+corner at a time and delays them, buffers the outputs that had no buffer of
+their own, clocks SRAMs one buffer later where their outputs have the slack,
+takes balancing buffers out of the register tree above late port registers
+and moves late port registers to an earlier leaf within 40 um; it then
+routes every net again. The RTL is frozen at commit 854f7d9: a later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured figures
 
@@ -72,7 +73,7 @@ project's own scripts at the same commit, run on the same layout.
 | Hold slack, every mode, SS, TT and FF | 0 ps | `func` +19.5, +15.3 and +5.6 ps; `shift` +20.9, +18.4 and +10.4 ps; `capture` +0.45, +3.2 and +0.52 ps | eco-r5 sign-off run, cf59c7d |
 | Skew, `clk` and each shift group | 80 ps | `clk` 71.6 ps at SS, 59.7 at TT, 62.9 at FF; groups 23.5 to 51.1 ps; `reg_clk` and `test_clk` 13.1 to 13.9 ps | eco-r5 (`make skew`), cf59c7d |
 | Clock pin slew at TT | 60 ps (sign-off's clocks check) | 54.1 ps | eco-r5 sign-off run, cf59c7d |
-| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 18.3, 17.4 and 22.4 ps from their own mean at SS, TT and FF; 23.7, 25.7 and **31.6 ps** from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals; six over at FF, `signoff/pending`); sign-off's port_skew items, midway between early and late arrivals, 24.4, 24.1 and 29.5 ps; `reg_clk` 8.5 to 9.6 ps | eco-r5, cf59c7d |
+| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 18.3, 17.4 and 22.4 ps from their own mean at SS, TT and FF; 23.7, 25.7 and **31.6 ps** from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals; six over at FF); sign-off's port_skew items, midway between early and late arrivals, 24.4, 24.1 and 29.5 ps; `reg_clk` 8.5 to 9.6 ps. On eco-r6, `make skew` alone: 23.0, 16.2 and 16.5 ps from their own mean, 23.8, 22.8 and 24.4 ps from the mean of every `clk` register, all passing; sign-off's port_skew not run | eco-r5, cf59c7d; eco-r6, 219be72 |
 | Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | eco-r5 sign-off run, cf59c7d |
 | Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r5 (`make shift-ir`), cf59c7d |
 | Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r5 sign-off run, cf59c7d |
