@@ -1,10 +1,4 @@
 # Hand-off views
-# Run through the flow's make (target run, RUN_SCRIPT), which sets the
-# platform's Liberty lists and RCX_RULES. With QCMP_MODE and QCMP_CORNER set
-# it writes the timing model of that mode and corner, one session each,
-# because a session with several corners loaded mixes their delays in the
-# model. Without them it writes the abstract, the netlist and the SPEF.
-# Environment: QCMP_DB, QCMP_VIEWS_DIR, and QCMP_SDC with the mode.
 
 read_db $::env(QCMP_DB)
 set out $::env(QCMP_VIEWS_DIR)
@@ -20,6 +14,8 @@ if {![info exists ::env(QCMP_MODE)]} {
   puts "write_views: qcmp.lef, qcmp.v and qcmp.spef in $out"
 } else {
   # Read one corner's Liberty
+  # Each mode and corner gets a session of its own, because with several
+  # corners loaded the model mixes their delays.
   set lists {slow WC_NLDM_LIB_FILES typ TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
   foreach library [concat $::env([dict get $lists $::env(QCMP_CORNER)]) $::env(ADDITIONAL_LIBS)] {
     read_liberty $library
