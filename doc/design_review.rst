@@ -9,9 +9,10 @@ later, S1 to S3. Every fix below is in the specification or in *Quanzhou-CMP
 interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
-status column gives the result of the last run of each test: the bench at
-commit 854f7d9, and the layout checks on run eco-r5, the ECO stage on the
-routed layout of run route-r3.
+status column gives the result of the last run of each test: the bench in
+the whole sign-off run at commit 65a0197 (RTL frozen at 854f7d9), and the
+layout checks on run eco-r6, the clock split and ECO stages on the routed
+layout of run route-r3.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,7 @@ routed layout of run route-r3.
      - bench run ``tombstones`` (a long list, then a shorter one in the next
        job), gate-level runs that start from random memory contents
      - passes in bench run ``tombstones`` on the RTL, and in the sign-off
-       gatesim check on the synthesized and the eco-r5 netlists from three
+       gatesim check on the synthesized and the eco-r6 netlists from three
        random starts and from all ones, which fill the memories too
    * - R3
      - high
@@ -66,7 +67,7 @@ routed layout of run route-r3.
        analysis, with the protocol as the reason.
      - scan shift simulation on the final netlist: load, capture and unload
        under the protocol, every group shifting exactly the chain length
-     - passes in ``make scan-sim-final`` on the netlist of run eco-r5: every
+     - passes in ``make scan-sim-final`` on the netlist of run eco-r6: every
        group takes exactly 824 edges in each load and unload and one in each
        capture. With the protocol broken the simulation fails as it must (848
        edges in g1 to g3, placed netlist).
@@ -96,21 +97,18 @@ routed layout of run route-r3.
        30 ps of their mean arrival at every corner.
      - the whole sign-off run in ``shift`` and ``capture`` (clocks, slack,
        electrical), the skew script for the port-register spread
-     - open until a whole sign-off run on eco-r6 (commit 219be72), whose
-       clocks check has not run. On eco-r5 every port register is in g0, and in ``func``
-       the ``clk`` port registers lie within 18.3, 17.4 and 22.4 ps of their
-       own mean arrival at SS, TT and FF (``make skew``, 1,348 registers).
-       From the mean arrival of every ``clk`` register, which the port
-       budgets count from, the same script reads 23.7, 25.7 and 31.6 ps by
-       late arrivals, six registers over 30 ps at FF, where the sign-off
-       clocks check, midway
-       between early and late arrivals, reads 24.4, 24.1 and 29.5 ps and
-       passes in every mode. Route-r4, which split long clock nets before
-       balancing, read 43.2 ps after routing and was taken out. Eco-r6, with a
-       clock split stage on the routed layout, reads 23.8, 22.8 and 24.4 ps
-       from the mean of every ``clk`` register (``make skew``, pass), and
-       sign-off's slack check passes in every mode at every corner. Every
-       output port has a buffer.
+     - passes on eco-r6. Every port register is in g0. In the whole
+       sign-off run at commit 65a0197 the clocks check puts the ``clk`` port
+       registers 20.5, 19.7 and 21.2 ps from the mean ``clk`` arrival at SS,
+       TT and FF (window 46.9 ps), and slack passes in ``shift`` and
+       ``capture`` at every corner. In ``func``, ``make skew`` puts them
+       23.0, 16.2 and 16.5 ps from their own mean and 23.8, 22.8 and 24.4 ps
+       from the mean of every ``clk`` register (1,348 registers, late
+       arrivals, limit 30 ps). On eco-r5 the same script read 31.6 ps at FF,
+       six registers over. Route-r4, which split long clock nets before
+       balancing, read 43.2 ps and was taken out. The clock split stage on
+       the routed layout (run split-r1) brought the late leaves forward.
+       Every output port has a buffer.
    * - R6
      - high
      - MBIST in g0 drives the SRAM addresses, which are clocked on g2. At FF
@@ -125,10 +123,10 @@ routed layout of run route-r3.
      - ``signoff run --early``, the whole sign-off run's slack in ``shift``,
        the scan shift simulation (functional inputs have no effect in shift)
      - passes: ``signoff run --early`` passed on the placed database of
-       a CI rehearsal at commit cf59c7d, and in the sign-off run of
-       eco-r5 shift setup and hold pass at every corner (route-r2 missed
+       a CI rehearsal at commit 65a0197, and in the sign-off run of
+       eco-r6 shift setup and hold pass at every corner (route-r2 missed
        hold at two scan inputs of the register domain, which the ECO
-       delayed). The scan shift simulation on the eco-r5 netlist passes
+       delayed). The scan shift simulation on the eco-r6 netlist passes
        with the functional inputs toggling during a load, and shows the ten
        SRAMs clocked in shift (at least 4,440 edges each) and never
        accessed, which backs the exclusion of their inputs.
@@ -142,7 +140,7 @@ routed layout of run route-r3.
        current. The crossing has its constraints in every mode.
      - the sign-off crossings check in every mode, the scan shift simulation
        through chains that pass ``qcmp_regs``
-     - passes: the sign-off crossings check on the eco-r5 netlist in every
+     - passes: the sign-off crossings check on the eco-r6 netlist in every
        mode, and the scan shift simulation through the chains that pass
        ``qcmp_regs``
    * - R8
@@ -157,7 +155,7 @@ routed layout of run route-r3.
        under this row.
      - the floorplan-stage IR estimate, ``make check-floorplan``, the
        sign-off ir check
-     - passes: the sign-off ir check on eco-r5 gives 1.98% on VDD and 1.81% on VSS (limit 2.4%),
+     - passes: the sign-off ir check on eco-r6 gives 1.98% on VDD and 1.81% on VSS (limit 2.4%),
        with each bump fed at every crossing of its pad's bars with the
        straps. Fed at one point a bump, route-r2 read 2.85% and 2.67%. The
        floorplan estimate of the SRAM row alone was 0.83% (place-r8).
@@ -217,7 +215,7 @@ routed layout of run route-r3.
        rule passes. Only the 6 VDD and 6 VSS pads of the checkerboard feed
        the grid, each at every crossing of its bars with the straps under it
        (130 VDD and 120 VSS points, since the bump covers the whole pad). On
-       eco-r5 the sign-off ir check gives 1.98% on VDD and 1.81% on VSS (limit 2.4%) and
+       eco-r6 the sign-off ir check gives 1.98% on VDD and 1.81% on VSS (limit 2.4%) and
        ``make shift-ir`` 0.76% and 0.69% in the worst shift window (limit
        3%). With one point at the centre of each pad, route-r2 read 2.85% and
        2.67%.

@@ -98,11 +98,9 @@ skew-bad scan-sim-final scan-sim-bad`` at 97266b4 gave:
    * - ``make skew-bad``, ``make shift-ir-bad``
      - fail as they must
    * - ``make scan-sim-bad``
-     - the broken chain fails 7 of 32 steps as it must; the run with the
-       SRAM enables tied high had not ended when this record was written
-
-The whole sign-off run, with its clocks check (port_skew and clock pin
-slew), was not made on this layout.
+     - fails as it must: the broken chain fails 7 of 32 steps, and the copy
+       with the SRAM enables tied high fails one step (44,400 accesses in
+       shift) and passes 31, in 1,589 s
 
 .. list-table::
    :header-rows: 1
@@ -137,19 +135,54 @@ slew), was not made on this layout.
 
 ``make picture`` drew ``eco-r6.png``.
 
+Whole sign-off runs
+-------------------
+
+The first whole run (``signoff run signoff/qcmp.toml -j 6 --record`` at
+commit 6a77201) passed every check but gatesim, which failed 11 of its 24
+items, all on the final netlist from the third random start:
+
+.. code-block:: text
+
+   FAIL  gatesim      13 of 24 items passed, 1479 s
+           fail final/test=edges: fails from seed3: BENCH FAIL: [cycle 8] output beat 0 not expected: out_data 661c74d8675eeb23dff70c9ff2aabb61 out_last 0
+
+The bench drops ``rst_n`` at a random cycle in the first 32, and it sampled
+``out_valid`` from the first cycle. From this start the netlist powered up
+with ``out_valid`` high, and the sample taken before ``rst_n`` fell was
+judged as a beat once the bench's reset model had armed. The block did what
+the interface states: ``out_valid`` was 0 from the second edge after
+``rst_n`` fell, which the bench's in-reset check confirmed in the same
+cycle. The synthesized netlist from the same seed, and eco-r5's final
+netlist, start from other values, so neither showed it. Commit 65a0197
+samples the readies and ``out_valid`` only once the reset has acted. The 12
+runs then passed from that start on a copy of the same gatesim build, and
+the second whole run at 65a0197 gave:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1214 s
+   PASS  clocks       33 of 33 items passed, 3898 s
+   SIGNOFF PASS qcmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its clocks check puts the ``clk`` port registers 20.5, 19.7 and 21.2 ps from
+the mean ``clk`` arrival at SS, TT and FF, against its window of 46.9 ps
+(eco-r5: 24.4, 24.1 and 29.5 ps), and the worst clock pin slew at TT at
+48.2 ps (limit 60 ps, eco-r5 54.1 ps). The ir check gives 1.98% on VDD and
+1.81% on VSS (limit 2.4%). Bench, coverage and mutant figures are unchanged
+by the bench fix: 12 of 12 runs, 99.8% of lines and 99.4% of branches, 29 of
+30 and 18 of 20 mutants, with the same three survivors.
+
 What follows
 ------------
 
-* The port register row was taken out of ``signoff/pending``, since
-  ``make skew`` passes on eco-r6. Run the whole sign-off run on eco-r6
-  (``make signoff``) and the SRAM half of ``scan-sim-bad``, record it with
-  ``--record``, and list in ``signoff/pending`` whatever it misses. Capture
-  hold at FF (+0.34 ps) is as thin as on eco-r5.
-* The port registers are now found by the same lines in three scripts
+* The design is signed off on eco-r6. Capture hold at FF (+0.34 ps) is as
+  thin as on eco-r5.
+* The port registers are found by the same lines in three scripts
   (``flow/clock_split.tcl``, ``flow/eco_targets.tcl`` and
   ``scripts/clock_skew.tcl``), and the split stage repeats the ECO's loop
   that takes every signal wire out. A shared file for both belongs in the
-  next change to the ECO stages, which reruns them; it was not made here so
+  next change to the ECO stages, which reruns them. It was not made here so
   that the stamps of eco-r6 still match the committed scripts.
 * The split stage routes the whole design a second time (70 minutes). Folding
   the split into the clock tree step needs a judgement at FF on routed wires,

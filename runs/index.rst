@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
 says otherwise. For route-r1, route-r2 and eco-r2 to eco-r6 the figures are
-the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from its slack check alone), on extracted parasitics, and its cell area leaves out taps, fill
+the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from the whole run at commit 65a0197), on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
 the flow's design area with the SRAMs. Overflow is global-route overflow, and DRC is the router's
@@ -27,14 +27,14 @@ figure.
      - Record
    * - eco-r6
      - 219be72
-     - clock split split-r1 and ECO on route-r3, routed, GDS, sign-off slack check only
+     - clock split split-r1 and ECO on route-r3, routed, GDS, whole sign-off run: SIGNOFF PASS
      - +6.0
      - 0
      - +8.4
      - 0
      - 0
-     - -
-     - -
+     - 10,373
+     - 66,395
      - eco-r6.rst
    * - route-r4
      - b68ec41

@@ -16,67 +16,64 @@ over its placement density: the row of ten SRAMs along the north edge in mirrore
 pairs, and the logic below them, densest over the south band where the 1,310
 pins of the run, tombstone and output ports lie.
 
-**Status: not signed off.** The current commit builds run eco-r6: the
-layout of route-r3 (built from the RTL in an empty build folder), a clock
-split stage on it (`make split`, run split-r1) and the ECO stage. No whole
-sign-off run has been made on eco-r6, so the design is not signed off. On
-eco-r6 sign-off's slack check passes all 54 items (setup and hold in
-`func`, `shift` and `capture` at SS, TT and FF), and the project's own
-checks pass: `make skew` puts the port registers 23.8, 22.8 and 24.4 ps
-from the mean clock arrival of every `clk` register at SS, TT and FF
-(specification 30 ps), and clock spread, shift IR, the scan shift
-simulation, chain balance and the SLVT share pass as well. The SRAM half of
-`make scan-sim-bad` was stopped before it ended. Sign-off's clocks check
-(port_skew and clock pin slew) has not been run on eco-r6.
+**Status: signed off on run eco-r6.** The current commit builds run
+eco-r6: the layout of route-r3 (built from the RTL in an empty build
+folder), a clock split stage on it (`make split`, run split-r1) and the ECO
+stage. The whole sign-off run on eco-r6 (`signoff run signoff/qcmp.toml -j 6
+--record` at commit 65a0197) gave **SIGNOFF PASS**: 28 checks passed, and
+frozen, antenna, rebuilt, levels, faults and record have nothing to judge
+here. The project's own checks pass on the same layout: clock spread and
+port registers (`make skew`), shift IR, the scan shift simulation, chain
+balance, the SLVT share and starting utilization, each of the bad-input
+runs failing as it must, and the four-state simulation in a CI rehearsal.
+These parts of `make signoff` were run one at a time on the same build, not
+as one command. `signoff/pending` holds no row. The RTL is frozen at commit 854f7d9: a later
+RTL change needs a reason from a report, a review or a failing test.
 
-The last whole sign-off run was made on eco-r5 (commit cf59c7d) and gave
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record have nothing to judge here), and the figures below are that
-run's. On eco-r5 `make skew` missed: six port registers of the tombstone
-check lay 30.3 to 31.6 ps after the mean `clk` arrival at FF. The cause is
-that the balancing step judges the tree at SS alone on estimated wires, so
-the leaves behind one long clock net, with 54 ps of wire, arrived late at FF.
-Three attempts missed it (eco-r4, eco-r5, and route-r4, whose split of long
-clock nets before routing made the routed tree worse and was taken out). The
-split stage on the routed layout gives those leaves a buffer of their own
-beside the net's driver, which moves their delay from the wire into a cell,
-and eco-r6 has no port register over 24.4 ps. With that, `signoff/pending`
-holds no row. The ECO stage lists the hold misses of the test modes one
-corner at a time and delays them, buffers the outputs that had no buffer of
-their own, clocks SRAMs one buffer later where their outputs have the slack,
-takes balancing buffers out of the register tree above late port registers
-and moves late port registers to an earlier leaf within 40 um; it then
-routes every net again. The RTL is frozen at commit 854f7d9: a later RTL
-change needs a reason from a report, a review or a failing test.
+The first whole run on eco-r6 failed gatesim from one random start state,
+because the bench judged an `out_valid` that it had sampled before `rst_n`
+fell. The bench now samples the handshake outputs only once the reset has
+acted (commit 65a0197), and the RTL is unchanged. On eco-r5, the run before,
+`make skew` put six port registers 30.3 to 31.6 ps after the mean `clk`
+arrival at FF. The split stage cures this on the routed layout by giving the
+leaves behind one long clock net a buffer of their own beside the net's
+driver, which moves their delay from the wire into a cell. The ECO stage
+then lists the hold misses of the test modes one corner at a time and
+delays them, buffers the outputs that had no buffer of their own, clocks
+SRAMs one buffer later where their outputs have the slack, takes balancing
+buffers out of the register tree above late port registers and moves late
+port registers to an earlier leaf within 40 um. It then routes every net
+again.
 
 ## Targets and measured figures
 
-Figures of the routed layout come from the sign-off run on eco-r5 (commit
-cf59c7d, `signoff run signoff/qcmp.toml -j 6 --record`) and from the
-project's own scripts at the same commit, run on the same layout.
+Figures of the routed layout come from the whole sign-off run on eco-r6
+(commit 65a0197, `signoff run signoff/qcmp.toml -j 6 --record`) and from the
+project's own scripts run on the same layout at commits 219be72 and 97266b4,
+whose build stamps match the current commit.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r5 sign-off run, cf59c7d |
-| Bench runs on the RTL | all pass | 12 of 12 | eco-r5 sign-off run, cf59c7d |
-| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r5 sign-off run, cf59c7d |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r5 sign-off run, cf59c7d |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r5 sign-off run, cf59c7d |
-| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, cf59c7d |
-| Placed cells | about 50,000 | 49,298 placed; 66,441 after the ECO, with the clock tree, the flow's 2,118 hold delay cells and the ECO's new cells | route-r3 and eco-r5, cf59c7d |
-| Starting utilization | 53% | 53.0% | eco-r5 (`make check-final`), cf59c7d |
-| Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r5, cf59c7d |
-| SLVT share | at most 25% | 15.6% of 66,441 cells | eco-r5, cf59c7d |
-| Scan chains balanced | 16 within 5% | 823 to 824 flops | eco-r5, cf59c7d |
-| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | eco-r5, cf59c7d |
-| Setup slack, every mode, SS | 0 ps | `func` +3.2 ps (SS), +167.3 (TT), +233.6 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, passing | eco-r5 sign-off run, cf59c7d |
-| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +19.5, +15.3 and +5.6 ps; `shift` +20.9, +18.4 and +10.4 ps; `capture` +0.45, +3.2 and +0.52 ps | eco-r5 sign-off run, cf59c7d |
-| Skew, `clk` and each shift group | 80 ps | `clk` 71.6 ps at SS, 59.7 at TT, 62.9 at FF; groups 23.5 to 51.1 ps; `reg_clk` and `test_clk` 13.1 to 13.9 ps | eco-r5 (`make skew`), cf59c7d |
-| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 54.1 ps | eco-r5 sign-off run, cf59c7d |
-| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 18.3, 17.4 and 22.4 ps from their own mean at SS, TT and FF; 23.7, 25.7 and **31.6 ps** from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals; six over at FF); sign-off's port_skew items, midway between early and late arrivals, 24.4, 24.1 and 29.5 ps; `reg_clk` 8.5 to 9.6 ps. On eco-r6, `make skew` alone: 23.0, 16.2 and 16.5 ps from their own mean, 23.8, 22.8 and 24.4 ps from the mean of every `clk` register, all passing; sign-off's port_skew not run | eco-r5, cf59c7d; eco-r6, 219be72 |
-| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | eco-r5 sign-off run, cf59c7d |
-| Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r5 (`make shift-ir`), cf59c7d |
-| Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r5 sign-off run, cf59c7d |
+| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r6 sign-off run, 65a0197 |
+| Bench runs on the RTL | all pass | 12 of 12 | eco-r6 sign-off run, 65a0197 |
+| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r6 sign-off run, 65a0197 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r6 sign-off run, 65a0197 |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r6 sign-off run, 65a0197 |
+| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 65a0197 |
+| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, cf59c7d; eco-r6 sign-off run, 65a0197 |
+| Starting utilization | 53% | 53.0% | eco-r6 (`make check-final`), 97266b4 |
+| Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r6 sign-off run, 65a0197 (195.6 um x 150.1 um) |
+| SLVT share | at most 25% | 15.6% of 66,393 cells | eco-r6 (`make check-final`), 97266b4 |
+| Scan chains balanced | 16 within 5% | 823 to 824 flops | eco-r6 (`make check-final`), 97266b4 |
+| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | eco-r6 (`make scan-sim-final`), 97266b4 |
+| Setup slack, every mode, SS | 0 ps | `func` +6.0 ps (SS), +173.0 (TT), +243.5 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, passing | eco-r6 sign-off run, 65a0197 |
+| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +18.0, +15.3 and +8.4 ps; `shift` +18.0, +15.3 and +8.4 ps; `capture` +6.5, +4.1 and +0.34 ps | eco-r6 sign-off run, 65a0197 |
+| Skew, `clk` and each shift group | 80 ps | `clk` 72.9 ps at SS, 56.7 at TT, 55.5 at FF; groups 21.6 to 54.2 ps; `reg_clk` and `test_clk` 12.9 to 13.7 ps | eco-r6 (`make skew`), 219be72 |
+| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 48.2 ps | eco-r6 sign-off run, 65a0197 |
+| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 23.0, 16.2 and 16.5 ps from their own mean at SS, TT and FF, and 23.8, 22.8 and 24.4 ps from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals); sign-off's port_skew items, midway between early and late arrivals, 20.5, 19.7 and 21.2 ps; `reg_clk` 8.2 to 9.3 ps | eco-r6 (`make skew`), 219be72; eco-r6 sign-off run, 65a0197 |
+| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | eco-r6 sign-off run, 65a0197 |
+| Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r6 (`make shift-ir`), 97266b4 |
+| Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r6 sign-off run, 65a0197 |
 
 The runs, their figures and what each decided are in `runs/`.
 
