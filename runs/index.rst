@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - repro-r1
+     - 3cec523
+     - rebuilt in an empty build folder through route and the split stage, to compare with route-r3 and split-r1
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - 66,065
+     - repro-r1.rst
    * - eco-r6
      - 219be72
      - clock split split-r1 and ECO on route-r3, routed, GDS, whole sign-off run: SIGNOFF PASS

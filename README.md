@@ -106,7 +106,10 @@ targets:
 | `make chains`, `make scan-sim` | the chain view and the scan shift simulation on the placed database |
 | `make early`, `make check-floorplan` | constraints and floorplan checks on the placed database |
 
-A stage runs again only when the content of its inputs changes. Keep `build/`
+A stage runs again only when the content of its inputs changes. With the
+thread count pinned, a rebuild in an empty folder repeats the databases byte
+for byte through the split stage (run repro-r1; the ECO stage was not
+repeated there). Keep `build/`
 as a link to a folder under `/var/cache` so that the build stays outside the
 checkout.
 
