@@ -98,9 +98,10 @@ skew-bad scan-sim-final scan-sim-bad`` at 97266b4 gave:
    * - ``make skew-bad``, ``make shift-ir-bad``
      - fail as they must
    * - ``make scan-sim-bad``
-     - fails as it must: the broken chain fails 7 of 32 steps, and the copy
-       with the SRAM enables tied high fails one step (44,400 accesses in
-       shift) and passes 31, in 1,589 s
+     - the broken chain fails 7 of 32 steps as it must. The copy with the
+       SRAM enables tied high had not ended then. It was run again at
+       commit 6a77201 by its command line from the Makefile and failed as
+       it must, one step (44,400 accesses in shift), passing 31, in 1,589 s
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,8 @@ judged as a beat once the bench's reset model had armed. The block did what
 the interface states: ``out_valid`` was 0 from the second edge after
 ``rst_n`` fell, which the bench's in-reset check confirmed in the same
 cycle. The synthesized netlist from the same seed, and eco-r5's final
-netlist, start from other values, so neither showed it. Commit 65a0197
+netlist, did not show it. Their registers start from other values, which is
+the likely reason, though this was not traced. Commit 65a0197
 samples the readies and ``out_valid`` only once the reset has acted. The 12
 runs then passed from that start on a copy of the same gatesim build, and
 the second whole run at 65a0197 gave:

@@ -60,7 +60,7 @@ whose build stamps match the current commit.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r6 sign-off run, 65a0197 |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r6 sign-off run, 65a0197 |
 | No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 65a0197 |
-| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, cf59c7d; eco-r6 sign-off run, 65a0197 |
+| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at 65a0197); eco-r6 sign-off run, 65a0197 |
 | Starting utilization | 53% | 53.0% | eco-r6 (`make check-final`), 97266b4 |
 | Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r6 sign-off run, 65a0197 (195.6 um x 150.1 um) |
 | SLVT share | at most 25% | 15.6% of 66,393 cells | eco-r6 (`make check-final`), 97266b4 |
