@@ -13,8 +13,13 @@ STAMPS    := $(BUILD)/stamps
 # goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) QCMP_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) QCMP_ROOT=$(CURDIR) "DONT_USE_CELLS=$(DONT_USE)"
+ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
+
+# Checks and views on the routed layout run side by side, one thread each
+CHECK_CORES ?= 1
+CHECK_ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(CHECK_CORES)
 
 # Hash each stage's inputs: its files, its groups of flow/config.mk and the
 # hash of the stage before. A stage reruns when its stamp name changes.
@@ -36,7 +41,7 @@ ECO_HASH       := $(call hash,-v $(SPLIT_HASH) -s ECO flow/eco.tcl flow/eco_targ
   constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
 .PHONY: synth floorplan place cts route split eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
-  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views check-slvt-bad check-final func-ir-view picture power-sources
+  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views publish-views check-slvt-bad check-final func-ir-view picture power-sources
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -204,7 +209,7 @@ skew: $(patsubst %,$(BUILD)/skew/%.txt,$(SKEW_RUNS))
 $(BUILD)/skew/%.txt: $(STAMPS)/eco.$(ECO_HASH) FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$* \
+	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$* \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*) \
 	  QCMP_SKEW_LIMIT=$(SKEW_LIMIT) QCMP_PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) QCMP_SKEW_REPORT=$(CURDIR)/$@.part
@@ -214,11 +219,11 @@ $(BUILD)/skew/%.txt: $(STAMPS)/eco.$(ECO_HASH) FORCE
 # the port register check over a spread that it cannot meet
 skew-bad: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/skew-bad
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_bad \
+	! $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_bad \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc \
 	  QCMP_MODE=func QCMP_CORNER=typ QCMP_SKEW_LIMIT=5 \
 	  QCMP_SKEW_REPORT=$(CURDIR)/$(BUILD)/skew-bad/func_typ.txt
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=port_spread_bad \
+	! $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=port_spread_bad \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_func.sdc \
 	  QCMP_MODE=func QCMP_CORNER=typ QCMP_SKEW_LIMIT=1000 QCMP_PORT_SPREAD_LIMIT=5 \
 	  QCMP_SKEW_REPORT=$(CURDIR)/$(BUILD)/skew-bad/port_func_typ.txt
@@ -250,8 +255,10 @@ scan-sim-bad: chains-final
 	  --work $(BUILD)/scan_sim-sram --force-sram-enable
 
 # Whole sign-off run and the project's own checks on the routed layout
-signoff: eco check-final skew skew-bad shift-ir shift-ir-bad scan-sim-final
-	signoff run signoff/qcmp.toml; status=$$?; $(MAKE) --no-print-directory func-ir-view; exit $$status
+SIGNOFF_JOBS ?= 6
+
+signoff: eco check-final skew skew-bad shift-ir shift-ir-bad scan-sim-final scan-sim-bad views
+	signoff run signoff/qcmp.toml -j $(SIGNOFF_JOBS); status=$$?; $(MAKE) --no-print-directory func-ir-view; exit $$status
 
 # Functional IR report of the last whole sign-off run, as a hand-off view
 func-ir-view:
@@ -268,7 +275,7 @@ SHIFT_IR_LIMIT ?= 3
 
 shift-ir: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/shift_ir
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir \
+	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
 	  QCMP_SHIFT_IR_LIMIT=$(SHIFT_IR_LIMIT) QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir/report.txt
 	cp $(BUILD)/shift_ir/report.txt views/qcmp_shift_ir.txt
@@ -276,7 +283,7 @@ shift-ir: $(STAMPS)/eco.$(ECO_HASH)
 # Show that the shift IR check fails under a limit that no grid can meet
 shift-ir-bad: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/shift_ir-bad
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir_bad \
+	! $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir_bad \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
 	  QCMP_SHIFT_IR_LIMIT=0.01 QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir-bad/report.txt
 
@@ -292,14 +299,19 @@ views: $(VIEWS)/qcmp.lef $(patsubst %,$(VIEWS)/qcmp_%.lib,$(VIEW_RUNS))
 	ls -l $(VIEWS)
 
 $(VIEWS)/qcmp.lef: $(STAMPS)/eco.$(ECO_HASH)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views \
+	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS)
 
 $(VIEWS)/qcmp_%.lib: $(STAMPS)/eco.$(ECO_HASH)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 	  QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
 	  QCMP_MODE=$(call skew_mode,$*) QCMP_CORNER=$(call skew_corner,$*)
+
+# Copy the built abstract and timing models to views/, where the sign-off
+# run's rebuilt check compares them with the next build
+publish-views: views
+	cp $(VIEWS)/qcmp.lef $(patsubst %,$(VIEWS)/qcmp_%.lib,$(VIEW_RUNS)) views/
 
 # Power sources of the sign-off configuration, written again from the
 # routed layout's bump pads (the floorplan writes them too)

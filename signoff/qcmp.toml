@@ -25,6 +25,15 @@ sdc = ["constraints/qcmp_shift.sdc"]
 name = "capture"
 sdc = ["constraints/qcmp_capture.sdc"]
 
+# hand-off abstract and timing models, as committed by make publish-views
+[[rebuilt]]
+committed = "views/qcmp.lef"
+built = "build/qcmp/views/qcmp.lef"
+
+[[rebuilt]]
+committed = "views/qcmp_*.lib"
+built = "build/qcmp/views/qcmp_*.lib"
+
 # tombstone memories
 [[macro]]
 name = "fakeram_256x64"
