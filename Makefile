@@ -13,7 +13,9 @@ STAMPS    := $(BUILD)/stamps
 # goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's own targets list their steps for a serial make, so its make
+# runs with one job even under make -j.
+ORFS_ARGS := -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) QCMP_ROOT=$(CURDIR) "DONT_USE_CELLS=$(DONT_USE)"
 ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
 

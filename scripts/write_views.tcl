@@ -41,6 +41,27 @@ if {![info exists ::env(QCMP_MODE)]} {
   set text [read $file]
   close $file
   regsub -all -line {^set_driving_cell .*$} $text "" text
+
+  # Time the test modes on test_clk itself
+  # write_timing_model hangs each arc on the clock's source, and the group
+  # clocks start inside the block, so their arcs would be dropped. Without
+  # them test_clk runs through the same roots with the same delays.
+  regsub -all -line {^\s*create_generated_clock .*$} $text "" text
+  regsub -all {at_mean_arrival tck_g0} $text {at_mean_arrival test_clk} text
+
+  # Hold the root selects and the scan flops at shift instead of scan_en
+  # With scan_en held at 1 the timer stops every clock at the clock gates,
+  # whose CLK to GCLK arcs depend on SE, and the model would lose the scan
+  # ports of every chain that starts or ends behind a gate.
+  set shift_case {set_case_analysis 1 [get_pins {u_root_*/*_mux/A2}]
+set_case_analysis 0 [get_pins {u_root_*/*_mux/B2}]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]}
+  if {$::env(QCMP_MODE) eq "shift"} {
+    if {![regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text $shift_case text]} {
+      error "write_views: no scan_en case analysis in $::env(QCMP_SDC)"
+    }
+  }
+
   set file [open $out/$name.sdc w]
   puts -nonewline $file $text
   close $file
