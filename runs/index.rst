@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - views-r1
+     - 18bed0d
+     - timing models of the eco-r6 layout written again; test-mode models had lost their group-clock arcs (shift 3 arcs, capture 123), now 224 and 2,654
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views-r1.rst
    * - repro-r1
      - 3cec523
      - rebuilt in an empty build folder through route and the split stage, to compare with route-r3 and split-r1

@@ -98,11 +98,12 @@ targets:
 | `make bench` | the bench on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
 | `make cts`, `make route`, `make split`, `make eco` | clock tree with its balancing step, routing and the final report, the clock split on the routed layout with its routing, then the timing ECO with its routing, report and GDS |
-| `make signoff` | rebuilds what changed, runs the own checks below on the routed layout and the whole sign-off run |
+| `make -j 4 signoff NUM_CORES=14` | rebuilds what changed, runs the own checks below and `make views` on the routed layout, then the whole sign-off run (`SIGNOFF_JOBS`, default 6, cores) and writes the functional IR view; the checks run side by side with `CHECK_CORES` threads each (default 1) |
 | `make skew`, `make shift-ir` | clock spread per mode and corner (80 ps), port registers against their mean arrival in `func` (30 ps), and shift-mode IR drop (3% a rail); `skew-bad` and `shift-ir-bad` show each failing |
 | `make power-sources` | writes the bump feed points of the sign-off configuration again from the routed layout (the floorplan writes them too) |
 | `make check-final`, `make scan-sim-final` | floorplan, scan and SLVT targets, and the scan shift simulation, on the routed layout; `scan-sim-bad` shows the simulation failing on a broken chain and on SRAMs enabled in shift |
-| `make views` | hand-off views under `build/qcmp/views/`: GDS, LEF, netlist, SPEF, and a timing model with its SDC for each mode and corner |
+| `make views` | hand-off views under `build/qcmp/views/`: GDS, LEF, netlist, SPEF, and a timing model with its SDC for each mode and corner (see *Quanzhou-CMP integration notes*) |
+| `make publish-views` | copies the built LEF and timing models to `views/`, where sign-off's rebuilt check compares them with the next build |
 | `make chains`, `make scan-sim` | the chain view and the scan shift simulation on the placed database |
 | `make early`, `make check-floorplan` | constraints and floorplan checks on the placed database |
 
@@ -133,7 +134,7 @@ here.
 | `constraints/` | one SDC for each mode: `func`, `shift`, `capture` |
 | `flow/` | the flow settings and its Tcl hooks |
 | `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer and the layout picture |
-| `views/` | hand-off views that are text: pin order, bump feed points, chains, the IR reports of both modes |
+| `views/` | hand-off views that are text: abstract, timing models, pin order, bump feed points, chains, the IR reports of both modes |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | the specification, the interface, verification and the design review |
+| `doc/` | the specification, the interface, integration notes, verification and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
