@@ -43,7 +43,7 @@ ECO_HASH       := $(call hash,-v $(SPLIT_HASH) -s ECO flow/eco.tcl flow/eco_targ
   constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
 .PHONY: synth floorplan place cts route split eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
-  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views publish-views check-slvt-bad check-final func-ir-view picture power-sources
+  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views publish-views mutant-proof mutant-proof-bad check-slvt-bad check-final func-ir-view picture power-sources
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -189,8 +189,16 @@ bench:
 test:
 	signoff run signoff/qcmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test
 
+# Equivalence proofs of the two surviving tomb_check mutants
+mutant-proof:
+	python3 scripts/mutant_proof/run.py
+
+# Show that the proof fails on a mutant that the bench catches
+mutant-proof-bad:
+	! python3 scripts/mutant_proof/run.py --mutant caught-example
+
 # Continuous integration: the RTL checks, then the flow through placement
-ci: model-test four-state test check-floorplan check-floorplan-bad check-slvt-bad early
+ci: model-test four-state test mutant-proof mutant-proof-bad check-floorplan check-floorplan-bad check-slvt-bad early
 
 # Slack, cell counts and SLVT share of the placed design
 report-place: place

@@ -57,7 +57,7 @@ whose build stamps match the current commit.
 | Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r6 sign-off run, 65a0197 |
 | Bench runs on the RTL | all pass | 12 of 12 | eco-r6 sign-off run, 65a0197 |
 | Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r6 sign-off run, 65a0197 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | eco-r6 sign-off run, 65a0197 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; two of the three survivors proved equivalent (`make mutant-proof`) | eco-r6 sign-off run, 65a0197; proofs at the current commit |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r6 sign-off run, 65a0197 |
 | No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 65a0197 |
 | Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at 65a0197); eco-r6 sign-off run, 65a0197 |
@@ -85,7 +85,9 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
 It runs the reference model's self-test, the four-state reset simulation in
 Icarus (once as is and once without reset, which must fail), the sign-off
-checks on the RTL (lock, design, bench, coverage and mutants), the flow
+checks on the RTL (lock, design, bench, coverage and mutants), the
+equivalence proofs of two surviving mutants (once on a caught mutant, which
+must fail), the flow
 through detailed placement, the floorplan, scan and SLVT check (once on the
 design, once on a bad settings file and once with a 5% SLVT limit, both of
 which must fail) and `signoff run --early` on the placed database. Other
@@ -96,6 +98,7 @@ targets:
 | `make cases` | regenerates `tests/cases/*.hex` from the reference model |
 | `make four-state` | Icarus simulation in which no control output may be unknown after reset |
 | `make bench` | the bench on the RTL through sign-off |
+| `make mutant-proof` | proves the two surviving `qcmp_tomb_check` mutants equivalent to the RTL (SBY, k-induction); `mutant-proof-bad` shows it failing on a mutant that the bench catches |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
 | `make cts`, `make route`, `make split`, `make eco` | clock tree with its balancing step, routing and the final report, the clock split on the routed layout with its routing, then the timing ECO with its routing, report and GDS |
 | `make -j 4 signoff NUM_CORES=14` | rebuilds what changed, runs the own checks below and `make views` on the routed layout, then the whole sign-off run (`SIGNOFF_JOBS`, default 6, cores) and writes the functional IR view; the checks run side by side with `CHECK_CORES` threads each (default 1) |
