@@ -57,7 +57,7 @@ whose build stamps match the current commit.
 | Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r6 sign-off run, 65a0197 |
 | Bench runs on the RTL | all pass | 12 of 12 | eco-r6 sign-off run, 65a0197 |
 | Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r6 sign-off run, 65a0197 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; two of the three survivors proved equivalent (`make mutant-proof`) | eco-r6 sign-off run, 65a0197; proofs at the current commit |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; two of the three survivors proved equivalent (`make mutant-proof`) | eco-r6 sign-off run, 65a0197; proofs at bf14860 |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r6 sign-off run, 65a0197 |
 | No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 65a0197 |
 | Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at 65a0197); eco-r6 sign-off run, 65a0197 |
