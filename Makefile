@@ -308,11 +308,19 @@ views: $(VIEWS)/qcmp.lef $(patsubst %,$(VIEWS)/qcmp_%.lib,$(VIEW_RUNS))
 	cp views/qcmp.pins views/qcmp_chains.txt $(VIEWS)/
 	ls -l $(VIEWS)
 
-$(VIEWS)/qcmp.lef: $(STAMPS)/eco.$(ECO_HASH)
+# Write the views again when the layout, the view script or an SDC changes
+VIEWS_HASH := $(call hash,-v $(ECO_HASH) scripts/write_views.tcl constraints/qcmp_func.sdc \
+  constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
+
+$(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
+	rm -f $(STAMPS)/views.* $(VIEWS)/qcmp.lef $(VIEWS)/qcmp_*.lib
+	mkdir -p $(STAMPS) && touch $@
+
+$(VIEWS)/qcmp.lef: $(STAMPS)/views.$(VIEWS_HASH)
 	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS)
 
-$(VIEWS)/qcmp_%.lib: $(STAMPS)/eco.$(ECO_HASH)
+$(VIEWS)/qcmp_%.lib: $(STAMPS)/views.$(VIEWS_HASH)
 	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  QCMP_DB=$(FINAL)/6_final.odb QCMP_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 	  QCMP_SDC=$(CURDIR)/constraints/qcmp_$(call skew_mode,$*).sdc \
