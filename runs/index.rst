@@ -3,8 +3,8 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1, route-r2 and eco-r2 to eco-r6 the figures are
-the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from the whole run at commit 65a0197), on extracted parasitics, and its cell area leaves out taps, fill
+says otherwise. For route-r1, route-r2, eco-r2 to eco-r6 and repro-r2 the figures are
+the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from the whole run at commit 65a0197, for repro-r2 from its second whole run), on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
 the flow's design area with the SRAMs. Overflow is global-route overflow, and DRC is the router's
@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - repro-r2
+     - b6a9ea0
+     - make signoff in the repro-r1 build: ECO stage equal to eco-r6 byte for byte, own checks, views and the whole sign-off run (first whole run failed rebuilt on the order of a model's arcs, second passed)
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10,373
+     - 66,395
+     - repro-r2.rst
    * - views-r1
      - 18bed0d
      - timing models of the eco-r6 layout written again; test-mode models had lost their group-clock arcs (shift 3 arcs, capture 123), now 224 and 2,654

@@ -26,8 +26,11 @@ here. The project's own checks pass on the same layout: clock spread and
 port registers (`make skew`), shift IR, the scan shift simulation, chain
 balance, the SLVT share and starting utilization, each of the bad-input
 runs failing as it must, and the four-state simulation in a CI rehearsal.
-These parts of `make signoff` were run one at a time on the same build, not
-as one command. `signoff/pending` holds no row. The RTL is frozen at commit 854f7d9: a later
+`make -j 8 signoff NUM_CORES=14` in a fresh clone, whose build folder was
+filled from empty by `make route` and `make split` (run repro-r1), repeated
+the ECO stage byte for byte, passed every own check and gave **SIGNOFF PASS**
+at commit b6a9ea0, with the committed abstract and timing models equal to
+the rebuilt ones (run repro-r2). `signoff/pending` holds no row. The RTL is frozen at commit 854f7d9: a later
 RTL change needs a reason from a report, a review or a failing test.
 
 The first whole run on eco-r6 failed gatesim from one random start state,
@@ -111,11 +114,9 @@ targets:
 | `make early`, `make check-floorplan` | constraints and floorplan checks on the placed database |
 
 A stage runs again only when the content of its inputs changes. With the
-thread count pinned, a rebuild in an empty folder repeats the databases byte
-for byte through the split stage (run repro-r1; the ECO stage was not
-repeated there). Keep `build/`
-as a link to a folder under `/var/cache` so that the build stays outside the
-checkout.
+thread count pinned, a rebuild in an empty folder repeats every database
+byte for byte (runs repro-r1 and repro-r2). Keep `build/` as a link to a
+folder under `/var/cache` so that the build stays outside the checkout.
 
 ## Tools
 
