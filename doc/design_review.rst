@@ -12,7 +12,8 @@ The bench runs named below are those of the self-checking testbench. The
 status column gives the result of the last run of each test: the bench in
 the whole sign-off run at commit 65a0197 (RTL frozen at 854f7d9), and the
 layout checks on run eco-r6, the clock split and ECO stages on the routed
-layout of run route-r3.
+layout of run route-r3. Run repro-r2 (``make signoff`` in a fresh build at
+commit b6a9ea0) repeated every one of these with equal results.
 
 .. list-table::
    :header-rows: 1

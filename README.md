@@ -60,7 +60,7 @@ whose build stamps match the current commit.
 | Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r6 sign-off run, 65a0197 |
 | Bench runs on the RTL | all pass | 12 of 12 | eco-r6 sign-off run, 65a0197 |
 | Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r6 sign-off run, 65a0197 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; two of the three survivors proved equivalent (`make mutant-proof`) | eco-r6 sign-off run, 65a0197; proofs at bf14860 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; two of the three survivors proved equivalent (`make mutant-proof`) | eco-r6 sign-off run, 65a0197; proofs in the CI rehearsal at b6a9ea0 |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r6 sign-off run, 65a0197 |
 | No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 65a0197 |
 | Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at 65a0197); eco-r6 sign-off run, 65a0197 |
@@ -104,7 +104,7 @@ targets:
 | `make mutant-proof` | proves the two surviving `qcmp_tomb_check` mutants equivalent to the RTL (SBY, k-induction); `mutant-proof-bad` shows it failing on a mutant that the bench catches |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
 | `make cts`, `make route`, `make split`, `make eco` | clock tree with its balancing step, routing and the final report, the clock split on the routed layout with its routing, then the timing ECO with its routing, report and GDS |
-| `make -j 4 signoff NUM_CORES=14` | rebuilds what changed, runs the own checks below and `make views` on the routed layout, then the whole sign-off run (`SIGNOFF_JOBS`, default 6, cores) and writes the functional IR view; the checks run side by side with `CHECK_CORES` threads each (default 1) |
+| `make -j 8 signoff NUM_CORES=14` | rebuilds what changed, runs the own checks below and `make views` on the routed layout, then the whole sign-off run (`SIGNOFF_JOBS`, default 6, cores) and writes the functional IR view; the checks run side by side with `CHECK_CORES` threads each (default 1) |
 | `make skew`, `make shift-ir` | clock spread per mode and corner (80 ps), port registers against their mean arrival in `func` (30 ps), and shift-mode IR drop (3% a rail); `skew-bad` and `shift-ir-bad` show each failing |
 | `make power-sources` | writes the bump feed points of the sign-off configuration again from the routed layout (the floorplan writes them too) |
 | `make check-final`, `make scan-sim-final` | floorplan, scan and SLVT targets, and the scan shift simulation, on the routed layout; `scan-sim-bad` shows the simulation failing on a broken chain and on SRAMs enabled in shift |
@@ -137,7 +137,7 @@ here.
 | `tests/cases/` | generated bench vectors and the bad floorplan settings |
 | `constraints/` | one SDC for each mode: `func`, `shift`, `capture` |
 | `flow/` | the flow settings and its Tcl hooks |
-| `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer and the layout picture |
+| `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer, the mutant proofs and the layout picture |
 | `views/` | hand-off views that are text: abstract, timing models, pin order, bump feed points, chains, the IR reports of both modes |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, integration notes, verification and the design review |
