@@ -730,7 +730,7 @@ Budgets
    * - static IR, functional
      - 2.4% per rail at peak power (16.8 mV)
    * - static IR, shift
-     - 3% per rail (21 mV)
+     - 3% per rail at SS, TT and FF (18.9, 21 and 23.1 mV)
    * - cells
      - about 50,000 placed, at most 100,000 synthesized
 
@@ -789,8 +789,8 @@ IR budgets
 ~~~~~~~~~~
 
 The block is one flat level and its bumps land on it, so the whole IR budget
-is the block's. Both checks use the typical corner at its nominal 0.7 V and
-feed the grid only under the bump pads above.
+is the block's. Both checks feed the grid only under the bump pads above. The
+functional check uses the typical corner at its nominal 0.7 V.
 
 The functional limit is 3% per rail at 1.25 times peak power. The drop of a
 resistive grid is linear in its current, so this is 3% / 1.25 = 2.4% at peak
@@ -798,12 +798,21 @@ power, or 16.8 mV of 0.7 V, the figure that sign-off judges. Peak power is the
 workload run's: every run streaming counter-add chains on colliding keys, with
 each SRAM counted at 3 mW when accessed (30 mW for the ten).
 
-The shift limit is 3% per rail, 21 mV. The current is static. Every flop and
-gate that switches in any 1 ns window of the staggered shift cycle is counted
-at 50% toggle and its energy spread over that 1 ns as a steady current. At TT
-the rising edges are 0.66 ns apart, so a window holds two adjacent groups at
-most. With the planned split the worst pair is g1 and g2, about 8,500 of the
-12,300 flops with the logic they drive. The falling edges, at 4.0 to 6.44 ns,
-switch only the clock trees and clock pins and never share a window with a
-rising edge. The project's shift IR script finds the worst window on the placed
-design and gives the drop.
+The shift limit is 3% per rail of the corner's supply. The current is
+static. Every flop and gate that switches in any 1 ns window of the staggered
+shift cycle is counted at 50% toggle and its energy spread over that 1 ns as a
+steady current.
+
+The limit is judged at SS, TT and FF, each with its own stagger, supply and
+Liberty power, because no single corner is worst for both the number of
+edges in a window and the power of each edge. At TT the rising edges are
+0.66 ns apart, so a window holds two adjacent groups at most, and with the
+planned split the worst pair is g1 and g2, about 8,500 of the 12,300 flops
+with the logic they drive. At FF the step is 0.48 ns, so a window holds three
+groups (g0 to g2 or g1 to g3), at 0.77 V and the fastest slews. That is the
+worst case, and it sets the margin. At SS the step is 0.99 ns, so a window
+again holds two groups, at the lowest supply, where a millivolt is the
+largest share. The falling edges switch only the clock trees and clock pins.
+The SRAMs have only a typical view, so their clock pin power is the typical
+figure at every corner. The project's shift IR script finds the worst window
+on the routed design at each corner and gives the drop.
