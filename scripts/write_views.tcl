@@ -4,6 +4,18 @@ read_db $::env(QCMP_DB)
 set out $::env(QCMP_VIEWS_DIR)
 file mkdir $out
 
+# Extract the routed wires into a SPEF file
+# The tech LEF gives the cuts no resistance, so they get the platform's
+# figures (setRC.tcl, there in kohm) first.
+proc qcmp_extract {spef} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
 # Write the abstract, netlist and parasitics
 if {![info exists ::env(QCMP_MODE)]} {
   write_abstract_lef -bloat_occupied_layers $out/qcmp.lef.part
@@ -19,9 +31,7 @@ if {![info exists ::env(QCMP_MODE)]} {
   file delete $out/qcmp.lef.part
 
   write_verilog $out/qcmp.v
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/qcmp.spef
+  qcmp_extract $out/qcmp.spef
   puts "write_views: qcmp.lef, qcmp.v and qcmp.spef in $out"
 } else {
   # Read one corner's Liberty
@@ -68,8 +78,12 @@ set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_
   set ::clock_tree_built 1
   read_sdc $out/$name.sdc
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Read the extracted wires back into the timer
+  # extract_parasitics only fills the database, so without read_spef the
+  # model would be written with pin loads alone.
+  qcmp_extract $out/$name.spef
+  read_spef $out/$name.spef
+  file delete $out/$name.spef
   write_timing_model -library_name $name $out/$name.lib.part
 
   # Mark the model as generated
