@@ -43,7 +43,7 @@ ECO_HASH       := $(call hash,-v $(SPLIT_HASH) -s ECO flow/eco.tcl flow/eco_targ
   constraints/qcmp_func.sdc constraints/qcmp_shift.sdc constraints/qcmp_capture.sdc)
 
 .PHONY: synth floorplan place cts route split eco report-place early check-floorplan check-floorplan-bad chains scan-sim \
-  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad signoff views publish-views mutant-proof mutant-proof-bad check-slvt-bad check-final func-ir-view picture power-sources
+  cases model-test four-state bench test ci skew skew-bad shift-ir shift-ir-bad chains-final scan-sim-final scan-sim-bad scan-sim-bad-chain scan-sim-bad-sram signoff views publish-views mutant-proof mutant-proof-bad check-slvt-bad check-final func-ir-view picture power-sources report-path view-check view-check-bad
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -258,17 +258,51 @@ scan-sim-final: chains-final
 	python3 scripts/scan_sim/run.py --db $(FINAL)/6_final.odb --chains views/qcmp_chains.txt
 
 # Show that the simulation fails on a broken chain and on SRAMs enabled in shift
-scan-sim-bad: chains-final
+scan-sim-bad: scan-sim-bad-chain scan-sim-bad-sram
+
+scan-sim-bad-chain: chains-final
 	! python3 scripts/scan_sim/run.py --db $(FINAL)/6_final.odb --chains views/qcmp_chains.txt \
 	  --work $(BUILD)/scan_sim-chain --break-chain 3
+
+scan-sim-bad-sram: chains-final
 	! python3 scripts/scan_sim/run.py --db $(FINAL)/6_final.odb --chains views/qcmp_chains.txt \
 	  --work $(BUILD)/scan_sim-sram --force-sram-enable
 
-# Whole sign-off run and the project's own checks on the routed layout
+# Path report of one endpoint on the routed layout with the sign-off run's
+# parasitics, for example PATH_TO='u_tree/t_leaf[2]$_DFF_P_/D' in the
+# environment, so that make leaves the name alone
+PATH_MODE   ?= func
+PATH_CORNER ?= slow
+PATH_CHECK  ?= setup
+spef_corner  = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
+
+report-path: $(STAMPS)/eco.$(ECO_HASH)
+	mkdir -p $(BUILD)/paths
+	QCMP_TO="$$PATH_TO" $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_path.tcl RUN_LOG_NAME_STEM=path \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_$(PATH_MODE).sdc \
+	  QCMP_MODE=$(PATH_MODE) QCMP_CORNER=$(PATH_CORNER) QCMP_CHECK=$(PATH_CHECK) \
+	  QCMP_SPEF=$(CURDIR)/build/signoff/qcmp/parasitics/$(call spef_corner,$(PATH_CORNER)).spef \
+	  QCMP_PATH_REPORT=$(CURDIR)/$(BUILD)/paths/$(PATH_MODE)_$(PATH_CORNER)_$(PATH_CHECK).rpt
+	cat $(BUILD)/paths/$(PATH_MODE)_$(PATH_CORNER)_$(PATH_CHECK).rpt
+
+# Whole sign-off run with the release bars, after the project's own checks on
+# the routed layout
 SIGNOFF_JOBS ?= 6
 
 signoff: eco check-final skew skew-bad shift-ir shift-ir-bad scan-sim-final scan-sim-bad views
-	signoff run signoff/qcmp.toml -j $(SIGNOFF_JOBS); status=$$?; $(MAKE) --no-print-directory func-ir-view; exit $$status
+	signoff run signoff/qcmp.toml --release -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(MAKE) --no-print-directory func-ir-view view-check view-check-bad || status=1; exit $$status
+
+# Chip-side timing of the committed models against the last whole sign-off run
+view-check:
+	python3 scripts/view_check/run.py --work $(BUILD)/view_check
+
+# Show that the chip-side run fails on a model without the out_ready checks
+view-check-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/view_check/run.py --mode func --corner typ --drop out_ready:setup_rising,hold_rising \
+	  --work $(BUILD)/view_check-bad > $(BUILD)/view_check-bad.log
+	grep "FAIL func_typ: out_ready: no setup path" $(BUILD)/view_check-bad.log
 
 # Functional IR report of the last whole sign-off run, as a hand-off view
 func-ir-view:
@@ -279,22 +313,29 @@ func-ir-view:
 	  done; } > views/qcmp_func_ir.txt
 	cat views/qcmp_func_ir.txt
 
-# Shift mode IR drop of the routed layout, kept as the hand-off IR report of
-# shift mode
-SHIFT_IR_LIMIT ?= 3
+# Shift mode IR drop of the routed layout at each corner's stagger and power,
+# kept as the hand-off IR report of shift mode
+SHIFT_IR_LIMIT   ?= 3
+SHIFT_IR_CORNERS := typ fast slow
 
-shift-ir: $(STAMPS)/eco.$(ECO_HASH)
-	mkdir -p $(BUILD)/shift_ir
-	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir \
-	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
-	  QCMP_SHIFT_IR_LIMIT=$(SHIFT_IR_LIMIT) QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir/report.txt
-	cp $(BUILD)/shift_ir/report.txt views/qcmp_shift_ir.txt
+shift-ir: $(patsubst %,$(BUILD)/shift_ir/%.txt,$(SHIFT_IR_CORNERS))
+	cat $^ > views/qcmp_shift_ir.txt
+	cat views/qcmp_shift_ir.txt
+
+# Measure again on every call, since the script may change
+$(BUILD)/shift_ir/%.txt: $(STAMPS)/eco.$(ECO_HASH) FORCE
+	mkdir -p $(BUILD)/shift_ir/$*
+	rm -f $@
+	$(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir_$* \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc QCMP_CORNER=$* \
+	  QCMP_SHIFT_IR_LIMIT=$(SHIFT_IR_LIMIT) QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir/$*/report.txt
+	cp $(BUILD)/shift_ir/$*/report.txt $@
 
 # Show that the shift IR check fails under a limit that no grid can meet
 shift-ir-bad: $(STAMPS)/eco.$(ECO_HASH)
 	mkdir -p $(BUILD)/shift_ir-bad
 	! $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_ir.tcl RUN_LOG_NAME_STEM=shift_ir_bad \
-	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc \
+	  QCMP_DB=$(FINAL)/6_final.odb QCMP_SDC=$(CURDIR)/constraints/qcmp_shift.sdc QCMP_CORNER=fast \
 	  QCMP_SHIFT_IR_LIMIT=0.01 QCMP_SHIFT_IR_REPORT=$(CURDIR)/$(BUILD)/shift_ir-bad/report.txt
 
 # Hand-off views: GDS, abstract, netlist, SPEF, and a timing model and SDC
