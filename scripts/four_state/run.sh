@@ -6,7 +6,7 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=${QCMP_FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$work"
 echo "four_state: compiling the RTL with the kit's cell models"
-iverilog -g2012 -o "$work/qcmp.vvp" -s qcmp_four_state_tb \
+iverilog -g2012 -DQCMP_SRAM_NO_SURVEY -o "$work/qcmp.vvp" -s qcmp_four_state_tb \
   scripts/four_state/qcmp_four_state_tb.sv rtl/*.sv tb/fakeram_256x64_model.sv \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" 2> "$work/compile.log"
