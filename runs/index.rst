@@ -25,6 +25,39 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - views-r2
+     - 2be5506
+     - chip-side check of the nine timing models against repro-r2's whole run; the models had been written without wire parasitics (setup up to 276 ps optimistic), written again and passing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views-r2.rst
+   * - shift-ir-r1
+     - cfbd0a5
+     - shift IR of the eco-r6 layout at SS, TT and FF with each corner's stagger; worst 1.011% VDD at FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - shift-ir-r1.rst
+   * - paths-r1
+     - b6a9ea0
+     - worst paths of each mode and endpoints within 5 ps, read from repro-r2's whole run
+     - +6.0
+     - 0
+     - +8.4
+     - -
+     - -
+     - -
+     - -
+     - paths-r1.rst
    * - repro-r2
      - b6a9ea0
      - make signoff in the repro-r1 build: ECO stage equal to eco-r6 byte for byte, own checks, views and the whole sign-off run (first whole run failed rebuilt on the order of a model's arcs, second passed)

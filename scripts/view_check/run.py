@@ -252,14 +252,14 @@ def finish(name, work, failures, notes, chip, internal, ports, directions, figur
                 if abs(difference) > abs(exempt[limit][1]):
                     exempt[limit][1] = difference
             elif difference is not None:
-                if abs(difference) > abs(largest[0]):
-                    largest = (difference, f"{pin} {check}")
                 # Judge an input only where the model is the more optimistic
                 # The sign-off run keeps the worst path of each endpoint, so an
                 # input's block figure comes from the endpoints whose worst path
                 # starts at it, and it can only read high.
-                over = difference > args.tolerance or (directions[pin] == "output" and difference < -args.tolerance)
-                if over:
+                judged = difference if directions[pin] == "output" else max(difference, 0.0)
+                if abs(judged) > abs(largest[0]):
+                    largest = (judged, f"{pin} {check}")
+                if abs(judged) > args.tolerance:
                     differences.append(f"{pin}: {check} slack {slack:.1f} ps, block {block:.1f} ps, "
                                     f"difference {difference:+.1f} ps over {args.tolerance:g}")
             rows.append((pin, directions[pin], entry["group"], check, slack, block, difference))
