@@ -61,16 +61,129 @@ the ones just built.
      - static drop of both rails in functional mode at the workload's power
        and in the shift window
 
+What the chip gives the block
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - What the block needs
+   * - ``clk``
+     - 0.9375 ns (1066.7 MHz), with a slew at the pin no slower than the
+       clock pin table below
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+   * - ``test_clk``
+     - 8 ns (125 MHz) for shift and capture, low when not in use
+   * - Clock balance
+     - the chip's flops on each port path clocked at the block's reference
+       arrival of the clock pin table, so that the port budgets hold
+   * - Port timing
+     - the chip side of every port within its budget: core inputs launched
+       at most 375 ps and core outputs captured at least 420 ps into the
+       ``clk`` period, 5 ns on the register port, 4 ns on every port in the
+       test modes, and a minimum of 0 ps on every port for hold
+   * - Resets
+     - ``rst_n`` low for at least 64 ``clk`` cycles and ``reg_rst_n`` for at
+       least 4 ``reg_clk`` cycles, with the clock running (table below)
+   * - Mode pins
+     - ``test_mode`` and ``scan_en`` at 0 in functional operation, and
+       ``scan_en`` changed only under the root switching protocol
+   * - Supply
+     - VDD and VSS from six bumps each on the 50 um grid, feeding the block's
+       M9 pads, with the package and chip drop inside the IR left for the
+       chip (table below)
+   * - Port drivers and loads
+     - each signal port driven by about a ``BUFx2_ASAP7_75t_R`` and loaded
+       with about 4 fF, the figures that sign-off assumed
+
+What the chip gets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - What the block gives
+   * - Merged output
+     - one 128-bit beat per ``clk`` cycle at full rate, one record every two
+       cycles (the workload run measures 2.0 cycles a record)
+   * - Port registers
+     - every register on a functional port path is in group 0 or on the
+       register port's root, so the ports see no shift stagger in any mode
+   * - Timing models
+     - nine Liberty models and the abstract, as listed above, with the limits
+       given under Timing models
+   * - Test
+     - 16 scan chains of 823 or 824 flops, MBIST on all ten SRAMs through the
+       register port
+   * - IR reports
+     - the block's own static drop in both modes
+
+Clock pins
+----------
+
+The models give each clock pin a minimum and a maximum insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``): the earliest and the
+latest clock arrival at any register behind the pin. The port budgets are
+measured from the reference register of each clock, which the sign-off run
+picks as the register nearest the mean arrival. Balance the chip's port flops
+to the reference arrival. The slew column is the slew at the pin that sign-off
+assumed, with a ``BUFx2_ASAP7_75t_R`` driving it. A slower clock edge at the
+pin adds to the block's insertion delay and to its skew.
+
+.. list-table:: Clock pins (ps; models at commit 2be5506, reference arrival and slew from repro-r2's whole run, eco-r6 layout)
+   :header-rows: 1
+
+   * - Mode
+     - Pin
+     - Corner
+     - Model min / max
+     - Reference arrival
+     - Slew at the pin
+   * - ``func``
+     - ``clk``
+     - SS / TT / FF
+     - 357 / 442, 262 / 329, 205 / 269
+     - 440.5, 321.0, 255.1
+     - 57, 36, 26
+   * - ``func``
+     - ``reg_clk``
+     - SS / TT / FF
+     - 412 / 449, 306 / 334, 246 / 269
+     - 459.3, 335.9, 267.2
+     - 44, 27, 19
+   * - ``shift``
+     - ``test_clk``
+     - SS / TT / FF
+     - 392 / 3,473, 290 / 2,352, 234 / 1,741
+     - 479.7, 349.5, 277.7 (group 0); 517.2, 375.3, 296.4 (register port)
+     - 87, 56, 40
+   * - ``capture``
+     - ``test_clk``
+     - SS / TT / FF
+     - 373 / 484, 273 / 359, 212 / 289
+     - 478.7, 348.9, 277.2 (group 0); 516.3, 374.5, 295.8 (register port)
+     - 87, 56, 40
+
+In ``shift`` the maximum is that of group 3, three steps of the delay line
+after group 0, so it is no target for balancing. Every port register is in
+group 0 or on the register port's root, whose reference arrivals are given.
+
 Timing models
 -------------
 
 Each model is written by ``write_timing_model`` in an OpenROAD session of its
 own, with only that corner's Liberty loaded and the wires extracted from the
-routed layout. With several corners loaded, the fast model would get the slow
-clock-to-output delays and hide hold misses at the chip level. The models are
-written from a copy of the mode's SDC without ``set_driving_cell``, because
-the model generator counts the clock port's driver into every arc. Apply the
-chip's own port drivers when you time the block.
+routed layout with the platform's rules and read back into the timer. With
+several corners loaded, the fast model would get the slow clock-to-output
+delays and hide hold misses at the chip level. The models are written from a
+copy of the mode's SDC without ``set_driving_cell``, because the model
+generator counts the clock port's driver into every arc. Apply the chip's own
+port drivers when you time the block.
 
 The test-mode models are written on ``test_clk`` alone. The four group clocks
 of the sign-off SDCs start inside the block, and the model generator drops
@@ -82,75 +195,95 @@ passes no clock through a clock gate whose test enable is held at 1. The
 ``shift`` model therefore also has setup and hold arcs on ``scan_en``, which
 you must keep static while shifting anyway.
 
-.. list-table:: Arcs and clock insertion delay of the models (ps, eco-r6 layout, views at commit 18bed0d)
+.. list-table:: Arcs of the models (commit 2be5506)
    :header-rows: 1
 
    * - Mode
-     - Arcs
-     - Clock
-     - SS min / max
-     - TT min / max
-     - FF min / max
+     - Arcs at each corner
+     - Ports with arcs
    * - ``func``
      - 2,620
-     - ``clk``
-     - 232.1 / 390.6
-     - 167.3 / 288.2
-     - 131.2 / 230.2
-   * - ``func``
-     -
-     - ``reg_clk``
-     - 390.0 / 430.1
-     - 287.6 / 318.0
-     - 229.6 / 254.1
+     - every functional port; the scan ports are not timed in ``func``
    * - ``shift``
      - 224
-     - ``test_clk``
-     - 320.8 / 3,350.6
-     - 233.7 / 2,266.9
-     - 184.7 / 1,671.9
+     - ``scan_in``, ``scan_out``, the outputs and the register port
    * - ``capture``
      - 2,654
-     - ``test_clk``
-     - 245.8 / 461.4
-     - 176.0 / 339.5
-     - 136.9 / 270.3
+     - every port
 
-In ``shift`` the maximum insertion delay is that of group 3, three steps of
-the delay line after group 0. Every port register is in group 0, so the ports
-see no stagger. The ``shift`` model has arcs for the 16 ``scan_in`` and 16
-``scan_out`` pins and for the functional outputs, which still toggle while
-shifting. Functional inputs have no arcs in ``shift``, since the data inputs
-of the scan flops are not timed in that mode.
+Use the models for setup. Their limits, all measured by ``make view-check``
+(run views-r2), are these:
+
+- No OCV. The model generator leaves out the SDC's 5% derate, so apply your
+  own derate to the block's arcs, as you do to your own cells.
+- One clock-to-output arc for each output, the late one. A hold check at the
+  block's outputs against the model is not the block's hold. At SS it read up
+  to 142 ps better than the block's own figure, at FF in the test modes up to
+  48 ps worse.
+- Input hold constraints read up to 95 ps better than the block's own figures
+  at SS.
+- ``scan_in`` setup is checked at the opening edge of the chain head latch.
+  The block lets that latch borrow, so the model reads 186 to 339 ps of setup
+  miss that the block does not have.
+
+Take hold at the block's ports from the budgets instead: every port meets a
+minimum delay of 0 ps in every mode at SS and FF in the block's sign-off.
 
 The SRAM view has typical delays only, and every SDC derates its cell delays
-by 10% each way. Arcs through an SRAM are therefore estimates at SS and FF.
+by 10% each way. Arcs through an SRAM are therefore estimates at SS and FF, as
+are the block's own figures that rest on them.
 
-Clocks and test
----------------
+Resets
+------
 
-Drive ``clk`` at 0.9375 ns and ``reg_clk`` at 10 ns. The two are asynchronous
-and every crossing is inside the register port. In test mode the chip drives
-``test_clk`` at 8 ns, and ``scan_en`` may change only while ``test_clk`` is
-held low as *Quanzhou-CMP interface* states under Ports. Otherwise a delayed group sees an
-extra edge. The 16 chains start at a lockup latch and end at a flop, both in
-group 0, so ``scan_in`` and ``scan_out`` are timed against the undelayed
-root. The chain lengths and the inversion parity from each ``scan_in`` to
-each element are in ``views/qcmp_chains.txt``. Your pattern generator needs
-them, because ASAP7's scan flop has only an inverted output.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clock that must run
+     - Order
+   * - ``rst_n``
+     - 64 ``clk`` cycles (60 ns)
+     - ``clk``
+     - either order, or together with ``reg_rst_n``
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (40 ns)
+     - ``reg_clk``
+     - either order, or together with ``rst_n``
+
+Each reset takes effect at the second rising edge of its clock after the pin
+falls, through its own synchronizer, and clears only its own domain. After
+power-up, assert both. A register write cut short by ``reg_rst_n`` should be
+repeated. *Quanzhou-CMP interface* gives what each domain sees while the
+other is in reset.
 
 Power
 -----
 
 The bumps lie on one 50 um grid over the block, VDD and VSS alternating as a
-checkerboard (six of each). Each sits over a 16 um M9 pad of the block, drawn
-as 1.6 um bars across the straps of its rail. The feed points in ``views/qcmp.power_sources.toml`` are
-the strap crossings under each pad, and the IR figures below assume an ideal
-supply at those points. The drop of the package and of the chip above the
-bumps adds to the block's own drop, so the chip keeps the rest of each 3%
-limit.
+checkerboard. Each sits over a 16 um M9 pad of the block, drawn as 1.6 um
+bars across the straps of its rail. The feed points in
+``views/qcmp.power_sources.toml`` are the strap crossings under each pad
+(130 for VDD, 120 for VSS), and the IR figures below assume an ideal supply at
+those points.
 
-.. list-table:: Static IR drop of the block (eco-r6)
+.. list-table:: Bump pads (centre, um from the die's lower left corner)
+   :header-rows: 1
+
+   * - Rail
+     - Pads
+   * - VDD
+     - (22.8, 25.1), (122.8, 25.1), (72.8, 75.1), (172.8, 75.1),
+       (22.8, 125.1), (122.8, 125.1)
+   * - VSS
+     - (72.8, 25.1), (172.8, 25.1), (22.8, 75.1), (122.8, 75.1),
+       (72.8, 125.1), (172.8, 125.1)
+
+The drop of the package and of the chip above the bumps adds to the block's
+own drop, so the chip keeps the rest of each 3% limit.
+
+.. list-table:: Static IR drop of the block (eco-r6 layout)
    :header-rows: 1
 
    * - Mode
@@ -163,12 +296,97 @@ limit.
      - 1.81%
      - 2.4% (3% at 1.25 times peak)
      - 0.42% VDD, 0.59% VSS at peak
-   * - shift window
+   * - shift window, SS
+     - 0.77%
+     - 0.69%
+     - 3%
+     - 2.23% VDD, 2.31% VSS
+   * - shift window, TT
      - 0.76%
      - 0.69%
      - 3%
      - 2.24% VDD, 2.31% VSS
+   * - shift window, FF
+     - 1.01%
+     - 0.80%
+     - 3%
+     - 1.99% VDD, 2.20% VSS
 
 The functional figures come from the whole sign-off run on eco-r6 at commit
-65a0197, and the shift figures from ``make shift-ir`` on the same layout at
-commit 97266b4.
+65a0197 (repeated by repro-r2), and the shift figures from ``make shift-ir`` on
+the same layout at commit cfbd0a5 (run shift-ir-r1).
+
+Scan test
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - Shift and capture clock
+     - ``test_clk`` at 125 MHz (8 ns) for both, ``test_mode`` at 1
+   * - Shift
+     - ``scan_en`` at 1; group g0 is clocked undelayed and g1, g2 and g3
+       after one, two and three steps of the delay line (0.66 ns a step at
+       TT, 0.99 ns at SS, 0.48 ns at FF)
+   * - Capture
+     - ``scan_en`` at 0; every group on ``test_clk`` undelayed
+   * - Root switching protocol
+     - stop ``test_clk`` low after a falling edge, wait at least 8 ns, change
+       ``scan_en``, and keep ``test_clk`` low for at least another 4 ns
+       before its next rising edge
+   * - Chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 13 have 824 flops
+       and chains 14 and 15 have 823, 13,182 flops in all
+   * - Chain ends
+     - each chain starts at a lockup latch and ends at a flop, both in g0, so
+       ``scan_in`` and ``scan_out`` see no stagger
+   * - Lockup latches
+     - a ``DLLx1_ASAP7_75t_R`` wherever a chain passes from an earlier group
+       to a later one, 2 to 4 latches a chain including the head
+   * - Shift groups
+     - g0: 1,830 flops on ``u_root_g0`` and 79 on the register port's root
+       ``u_root_reg``; g1: 4,023; g2: 5,054; g3: 2,196
+   * - Inversion
+     - every scan flop shifts through its inverted output, so an element's
+       value at ``scan_out`` is inverted when its parity in
+       ``views/qcmp_chains.txt`` is odd; chains 0 to 13 pass ``scan_in``
+       through unchanged and chains 14 and 15 inverted
+   * - SRAMs in shift
+     - chip enables forced off while ``scan_en`` is 1
+
+The chain view lists every element of every chain with its group and parity,
+and your pattern generator needs it. ``make scan-sim-final`` runs a load, a
+capture and an unload of every chain on the final netlist under the protocol.
+
+Memory BIST
+-----------
+
+MBIST runs from the register port and takes about 2,600 ``clk`` cycles. No
+job may run at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Register access
+   * - Start
+     - write ``CONTROL`` (0x02) with bit 1 (``MBIST_START``) set
+   * - Sequence
+     - March C- on all ten memories in parallel: write 0 up, read 0 and write
+       1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write
+       0 down, read 0
+   * - Wait
+     - poll ``STATUS`` (0x03) until ``MBIST_DONE`` (bit 7) is 1;
+       ``MBIST_BUSY`` (bit 6) is 1 while it runs
+   * - Result
+     - ``MBIST_FAIL`` (bit 8) is 1 if any read miscompared;
+       ``MBIST_FAIL_MAP`` (0x08) bits [4:0] name the failing memories of
+       bank 0 and bits [9:5] those of bank 1
+   * - Afterwards
+     - after a passing run every word of every memory holds zero; a job
+       loads its tombstone list again before using it
+
+A start while a job runs is refused and sets ``MBIST_REFUSED`` (bit 9).

@@ -642,5 +642,7 @@ Memory BIST
 clock: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and
 write 1 down, read 1 and write 0 down, read 0. It takes about 2,600 cycles.
 ``MBIST_DONE`` then rises, ``MBIST_FAIL`` shows whether any read miscompared
-and ``MBIST_FAIL_MAP`` shows which memory. The memories hold zeros afterwards.
+and ``MBIST_FAIL_MAP`` shows which memory. After a run that passes, every word
+of every memory holds zero. After a run that fails, the contents are not
+specified.
 MBIST and jobs exclude each other, as the table of requests that meet gives.
