@@ -9,11 +9,15 @@ later, S1 to S3. Every fix below is in the specification or in *Quanzhou-CMP
 interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
-status column gives the result of the last run of each test: the bench in
-the whole sign-off run at commit 65a0197 (RTL frozen at 854f7d9), and the
-layout checks on run eco-r6, the clock split and ECO stages on the routed
-layout of run route-r3. Run repro-r2 (``make signoff`` in a fresh build at
-commit b6a9ea0) repeated every one of these with equal results.
+status column gives the result of the last run of each test. The last run
+of all of them is signoff-r1: ``make signoff`` with the release bars at
+commit f241a6a on the layout of eco-r6 (the clock split and ECO stages on the
+routed layout of route-r3, RTL frozen at 854f7d9). It ran every bench run on
+the RTL and on both netlists, every layout check and every own script named
+below, and every one passed with the figures quoted, which equal those of
+eco-r6's whole run at commit 65a0197 and of repro-r2 (``make signoff`` in a
+fresh build at commit b6a9ea0). The four-state simulation and the mutant
+proofs ran in the CI rehearsal at commit f458da0.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +221,10 @@ commit b6a9ea0) repeated every one of these with equal results.
        the grid, each at every crossing of its bars with the straps under it
        (130 VDD and 120 VSS points, since the bump covers the whole pad). On
        eco-r6 the sign-off ir check gives 1.98% on VDD and 1.81% on VSS (limit 2.4%) and
-       ``make shift-ir`` 0.76% and 0.69% in the worst shift window (limit
-       3%). With one point at the centre of each pad, route-r2 read 2.85% and
-       2.67%.
+       ``make shift-ir`` at most 1.01% and 0.80% in the worst shift window,
+       at FF with its shorter stagger (0.76% and 0.69% at TT, 0.77% and
+       0.69% at SS; limit 3%, run shift-ir-r1). With one point at the centre
+       of each pad, route-r2 read 2.85% and 2.67%.
    * - S2
      - high
      - A job can start while MBIST overwrites the tombstone SRAMs. March C-

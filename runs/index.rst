@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1, route-r2, eco-r2 to eco-r6 and repro-r2 the figures are
+says otherwise. For route-r1, route-r2, eco-r2 to eco-r6, repro-r2 and signoff-r1 the figures are
 the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from the whole run at commit 65a0197, for repro-r2 from its second whole run), on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - signoff-r1
+     - f241a6a
+     - make signoff with the release bars in the eco-r6 build: own checks, views, whole run (SIGNOFF PASS, 30 passed, goals and record among them) and the chip-side view check
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10,373
+     - 66,395
+     - signoff-r1.rst
    * - views-r2
      - 2be5506
      - chip-side check of the nine timing models against repro-r2's whole run; the models had been written without wire parasitics (setup up to 276 ps optimistic), written again and passing
