@@ -1,0 +1,67 @@
+Quanzhou-CMP release 1.0
+========================
+
+Release 1.0 of ``qcmp`` is the SSTable merge and version-resolution engine of
+the compaction offload chip: one flat ASAP7 block of 195.6 um x 150.1 um at
+0.9375 ns, with ten 256x64 SRAMs, full scan on four staggered shift-clock
+groups, MBIST and clock gating. It merges eight sorted runs into one stream at
+one record every two cycles and hands the chip one 128-bit beat per cycle.
+
+What was signed off
+-------------------
+
+The release is commit f241a6a. One command rebuilds everything that
+changed and signs it off::
+
+    make -j 8 signoff NUM_CORES=14
+
+It synthesizes the RTL, runs the flow to the routed layout, the clock split
+stage and the timing ECO, runs the project's own checks and their bad-input
+runs, writes the hand-off views, runs the whole sign-off command with the
+release bars (``signoff run signoff/qcmp.toml --release``, which allows no
+open item) and then the chip-side check of the timing models. Run
+signoff-r1 ran it at the release commit in the build folder of eco-r6, whose
+stages were up to date, and gave SIGNOFF PASS with 30 checks passed, every
+own check passing and every bad-input run failing as it must. The same
+command from a fresh clone with an empty build folder (run release-r1) was
+started at the release commit and had not finished when these notes were
+written, so the release's fresh-clone verdict is still open. The earlier
+fresh-build runs repro-r1 and repro-r2 rebuilt the same layout byte for byte
+from the same stage inputs.
+
+The sign-off command checked the bench on the RTL and on both netlists,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+``func``, ``shift`` and ``capture`` at SS, TT and FF on extracted parasitics
+with 5% OCV, port budgets, clocks, slew, capacitance and fanout, placement,
+routing, the power grid and functional IR drop, DRC and LVS, the locked
+limits and the outline goal, and that the committed abstract and models equal
+the rebuilt ones. The project's own scripts checked clock skew and port
+registers, shift IR at every corner, the scan shift simulation through every
+chain on the final netlist, the floorplan, scan and SLVT targets, the
+four-state reset simulation (in CI) and the timing models at the chip.
+
+What is not covered
+-------------------
+
+- The SRAM view has typical timing only. Every figure that rests on an SRAM
+  arc at SS or FF is an estimate, derated by 10% each way.
+- Parasitics come from one RC extraction with the platform's rules, used at
+  every corner.
+- The timing models carry no OCV, one late clock-to-output arc for each
+  output, and check ``scan_in`` at the head latch's opening edge. Take hold at
+  the ports from the budgets, as *Quanzhou-CMP integration notes* says.
+- No chip-level run has read the views, and no silicon exists.
+- The IR figures assume an ideal supply at the bump pads. The drop of the
+  package and the chip above them is the chip's share.
+- The thin margins are listed in the README under Release 1.0.
+
+How to rebuild it
+-----------------
+
+Clone the repository at the release commit, link ``build/`` to an empty
+folder under ``/var/cache``, and run the command above. With the thread count
+pinned at 14, each stage repeats its databases byte for byte. The run takes
+about five and a half hours on 15 cores (routing 94 minutes, the clock split
+72, the ECO 74, the checks and the whole sign-off run about 90), with a peak
+of about 30 GB while detailed routing runs. ``make ci`` runs the RTL checks and the flow through
+placement in about 20 minutes.

@@ -16,69 +16,122 @@ over its placement density: the row of ten SRAMs along the north edge in mirrore
 pairs, and the logic below them, densest over the south band where the 1,310
 pins of the run, tombstone and output ports lie.
 
-**Status: signed off on run eco-r6.** The current commit builds run
-eco-r6: the layout of route-r3 (built from the RTL in an empty build
-folder), a clock split stage on it (`make split`, run split-r1) and the ECO
-stage. The whole sign-off run on eco-r6 (`signoff run signoff/qcmp.toml -j 6
---record` at commit 65a0197) gave **SIGNOFF PASS**: 28 checks passed, and
-frozen, antenna, rebuilt, levels, faults and record have nothing to judge
-here. The project's own checks pass on the same layout: clock spread and
-port registers (`make skew`), shift IR, the scan shift simulation, chain
-balance, the SLVT share and starting utilization, each of the bad-input
-runs failing as it must, and the four-state simulation in a CI rehearsal.
-`make -j 8 signoff NUM_CORES=14` in a fresh clone, whose build folder was
-filled from empty by `make route` and `make split` (run repro-r1), repeated
-the ECO stage byte for byte, passed every own check and gave **SIGNOFF PASS**
-at commit b6a9ea0, with the committed abstract and timing models equal to
-the rebuilt ones (run repro-r2). `signoff/pending` holds no row. The RTL is frozen at commit 854f7d9: a later
+**Status: signed off; release 1.0 at commit f241a6a.** The current commit
+builds run eco-r6: the layout of route-r3 (built from the RTL in an empty
+build folder), a clock split stage on it (`make split`, run split-r1) and
+the ECO stage. `make -j 8 signoff NUM_CORES=14` at commit f241a6a in the
+eco-r6 build (run signoff-r1) ran every own check and its bad-input run,
+the whole sign-off run with the release bars (`signoff run
+signoff/qcmp.toml --release`, which allows no open item) and the chip-side
+check of the timing models, and gave **SIGNOFF PASS**: 30 checks passed,
+and frozen, antenna, levels and faults have nothing to judge here.
+`signoff/pending` holds no row. The RTL is frozen at commit 854f7d9: a later
 RTL change needs a reason from a report, a review or a failing test.
 
-The first whole run on eco-r6 failed gatesim from one random start state,
-because the bench judged an `out_valid` that it had sampled before `rst_n`
-fell. The bench now samples the handshake outputs only once the reset has
-acted (commit 65a0197), and the RTL is unchanged. On eco-r5, the run before,
-`make skew` put six port registers 30.3 to 31.6 ps after the mean `clk`
-arrival at FF. The split stage cures this on the routed layout by giving the
-leaves behind one long clock net a buffer of their own beside the net's
-driver, which moves their delay from the wire into a cell. The ECO stage
-then lists the hold misses of the test modes one corner at a time and
-delays them, buffers the outputs that had no buffer of their own, clocks
-SRAMs one buffer later where their outputs have the slack, takes balancing
-buffers out of the register tree above late port registers and moves late
-port registers to an earlier leaf within 40 um. It then routes every net
-again.
+Release 1.0 is commit f241a6a, the last commit that changes an input of the
+build. Later commits add records and documents, and change the view check
+only in how its summary names the largest difference. It is signed off by
+signoff-r1 in the eco-r6 build. The same command from a fresh clone with an
+empty build folder (run release-r1) was started at that commit and needs
+about five and a half hours; it had not finished when this state was
+recorded, so the release's own fresh-clone verdict is still open (see
+Release 1.0 below).
 
 ## Targets and measured figures
 
-Figures of the routed layout come from the whole sign-off run on eco-r6
-(commit 65a0197, `signoff run signoff/qcmp.toml -j 6 --record`) and from the
-project's own scripts run on the same layout at commits 219be72 and 97266b4,
-whose build stamps match the current commit.
+Figures of the routed layout come from run signoff-r1 (commit f241a6a, the
+eco-r6 layout): the whole sign-off run and the project's own scripts that
+`make signoff` runs. Every figure of the sign-off run but the mutant score
+equals that of eco-r6's run at 65a0197.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | eco-r6 sign-off run, 65a0197 |
-| Bench runs on the RTL | all pass | 12 of 12 | eco-r6 sign-off run, 65a0197 |
-| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST) | eco-r6 sign-off run, 65a0197 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; two of the three survivors proved equivalent (`make mutant-proof`) | eco-r6 sign-off run, 65a0197; proofs in the CI rehearsal at b6a9ea0 |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | eco-r6 sign-off run, 65a0197 |
-| No control output unknown after reset (Icarus) | required | passes | `make four-state` in a CI rehearsal, 65a0197 |
-| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at 65a0197); eco-r6 sign-off run, 65a0197 |
-| Starting utilization | 53% | 53.0% | eco-r6 (`make check-final`), 97266b4 |
-| Aspect ratio, long side south | 1.3:1 | 1.303 | eco-r6 sign-off run, 65a0197 (195.6 um x 150.1 um) |
-| SLVT share | at most 25% | 15.6% of 66,393 cells | eco-r6 (`make check-final`), 97266b4 |
-| Scan chains balanced | 16 within 5% | 823 to 824 flops | eco-r6 (`make check-final`), 97266b4 |
-| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | eco-r6 (`make scan-sim-final`), 97266b4 |
-| Setup slack, every mode, SS | 0 ps | `func` +6.0 ps (SS), +173.0 (TT), +243.5 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, passing | eco-r6 sign-off run, 65a0197 |
-| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +18.0, +15.3 and +8.4 ps; `shift` +18.0, +15.3 and +8.4 ps; `capture` +6.5, +4.1 and +0.34 ps | eco-r6 sign-off run, 65a0197 |
-| Skew, `clk` and each shift group | 80 ps | `clk` 72.9 ps at SS, 56.7 at TT, 55.5 at FF; groups 21.6 to 54.2 ps; `reg_clk` and `test_clk` 12.9 to 13.7 ps | eco-r6 (`make skew`), 219be72 |
-| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 48.2 ps | eco-r6 sign-off run, 65a0197 |
-| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 23.0, 16.2 and 16.5 ps from their own mean at SS, TT and FF, and 23.8, 22.8 and 24.4 ps from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals); sign-off's port_skew items, midway between early and late arrivals, 20.5, 19.7 and 21.2 ps; `reg_clk` 8.2 to 9.3 ps | eco-r6 (`make skew`), 219be72; eco-r6 sign-off run, 65a0197 |
-| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | eco-r6 sign-off run, 65a0197 |
-| Static IR, shift | 3% per rail | 0.76% VDD, 0.69% VSS | eco-r6 (`make shift-ir`), 97266b4 |
-| Routing, DRC, LVS | clean | routing, DRC and LVS pass | eco-r6 sign-off run, 65a0197 |
+| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | signoff-r1, f241a6a |
+| Bench runs on the RTL | all pass | 12 of 12 | signoff-r1, f241a6a |
+| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST and the SRAM content check) | signoff-r1, f241a6a |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20; both survivors proved equivalent (`make mutant-proof`) | signoff-r1, f241a6a; proofs in the CI rehearsal at f458da0 |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | signoff-r1, f241a6a |
+| No control output unknown after reset (Icarus) | required | passes | `make four-state` in the CI rehearsal at f458da0 |
+| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at f458da0); signoff-r1, f241a6a |
+| Die area (outline at RTL freeze) | at most 29,400 um2 | 29,362 um2 (195.6 um x 150.1 um) | signoff-r1 goals, f241a6a |
+| Starting utilization | 53% | 53.0% | signoff-r1 (`make check-final`), f241a6a |
+| Aspect ratio, long side south | 1.3:1 | 1.303 | signoff-r1, f241a6a |
+| SLVT share | at most 25% | 15.6% of 66,393 cells | signoff-r1 (`make check-final`), f241a6a |
+| Scan chains balanced | 16 within 5% | 823 to 824 flops | signoff-r1 (`make check-final`), f241a6a |
+| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | signoff-r1 (`make scan-sim-final`), f241a6a |
+| Setup slack, every mode, SS | 0 ps | `func` +6.0 ps (SS), +173.0 (TT), +243.5 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, where the chain head latches borrow 285 ps at SS; worst path to a flop +3.59 ns in `shift` and +1.39 ns in `capture` at SS | signoff-r1, f241a6a; paths-r1 |
+| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +18.0, +15.3 and +8.4 ps; `shift` +18.0, +15.3 and +8.4 ps; `capture` +6.5, +4.1 and +0.34 ps | signoff-r1, f241a6a |
+| Endpoints within 5 ps of zero slack | (record) | setup: none but the 16 borrowing head latches of the test modes; hold: 1 in `capture` at TT, 12 in `capture` at FF, none elsewhere | signoff-r1 (`scripts/slack_margin.py`), f241a6a; paths-r1 |
+| Skew, `clk` and each shift group | 80 ps | `clk` 72.9 ps at SS, 56.7 at TT, 55.5 at FF; groups 21.6 to 54.2 ps; `reg_clk` and `test_clk` 12.9 to 13.7 ps | signoff-r1 (`make skew`), f241a6a |
+| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 48.2 ps | signoff-r1, f241a6a |
+| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 23.0, 16.2 and 16.5 ps from their own mean at SS, TT and FF, and 23.8, 22.8 and 24.4 ps from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals); sign-off's port_skew items, midway between early and late arrivals, 20.5, 19.7 and 21.2 ps; `reg_clk` 8.2 to 9.3 ps | signoff-r1, f241a6a |
+| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | signoff-r1, f241a6a |
+| Static IR, shift, at SS, TT and FF | 3% per rail | worst at FF, where a 1 ns window holds three groups: 1.01% VDD, 0.80% VSS (TT 0.76% and 0.69%, SS 0.77% and 0.69%) | signoff-r1 (`make shift-ir`), f241a6a; shift-ir-r1 |
+| Routing, DRC, LVS | clean | routing, DRC and LVS pass | signoff-r1, f241a6a |
+| Timing models read at the chip | every port, arc class and clock | all nine pass; largest judged setup difference from the block 32.5 ps (limit 50) | signoff-r1 (`make view-check`), f241a6a; views-r2 |
 
 The runs, their figures and what each decided are in `runs/`.
+
+## Release 1.0
+
+| Item | Value |
+| --- | --- |
+| Commit | f241a6a |
+| Command | `make -j 8 signoff NUM_CORES=14` (release bars, own checks, views, chip-side view check) |
+| Verdict in the eco-r6 build | **SIGNOFF PASS**, 30 checks passed, `make` exit 0 (run signoff-r1, 1 h 40 min beside another run) |
+| Verdict from a fresh clone | not yet: run release-r1 was still building the layout at this record (synthesis to routing repeated route-r3's stamps) |
+| Release notes | *Quanzhou-CMP release 1.0* (`doc/release.rst`) |
+
+The targets table above is that of signoff-r1.
+
+### Hand-off views
+
+| View | Where it comes from | MD5 (eco-r6 layout) |
+| --- | --- | --- |
+| GDS | built by `make views` (`build/qcmp/views/qcmp.gds`), streamed by the ECO stage | differs from build to build only in its time stamps |
+| Netlist | built by `make views` (`build/qcmp/views/qcmp.v`); the ECO stage's `6_final.v` | b06b6575c1b6069a34304d4c9d2d2f89; 3fe8707f7adf260fe96804b7cdab3cdc |
+| SPEF | built by `make views` (`build/qcmp/views/qcmp.spef`) | 07a8924e5e97526d1ab2b67719b4ee56 |
+| Abstract | committed, `views/qcmp.lef` (rebuilt and compared by sign-off) | 3abfdbcaf67a1d234bd3527b3135e8a3 |
+| Timing model `func` slow / typ / fast | committed, `views/qcmp_func_*.lib` (rebuilt and compared by sign-off) | 7c5f08c694f393a08c0115b52c207846 / 62f2f1d0d344d43e32368737472834fc / f36dba21989af22bc6309881ee9e3738 |
+| Timing model `shift` slow / typ / fast | committed, `views/qcmp_shift_*.lib` | 0522b5f466d258fac4dff1c90ca17be3 / cb78345e7c92e612ba71ba1662330e8a / 45e87742e0ef491b8b557ca8af9a0aed |
+| Timing model `capture` slow / typ / fast | committed, `views/qcmp_capture_*.lib` | d9c3995fb97493b3388a8f9226134653 / 84aa4c962ed112a18c91980bdc1a4c5c / 5cacf26b4aefdec2360d911466fa4def |
+| SDC for each mode | committed, `constraints/qcmp_func.sdc`, `qcmp_shift.sdc`, `qcmp_capture.sdc`; the models' own SDCs are built beside them | |
+| Pin order | committed, `views/qcmp.pins` (written by the floorplan stage) | f0d6fedffbfd2e92fbd0fcdbb751b131 |
+| Chains and shift groups | committed, `views/qcmp_chains.txt` (written again by `make chains-final`) | 1fc1012cb78ee4b1df4118a2ab7f7088 |
+| Bump feed points | committed, `views/qcmp.power_sources.toml` | 54f3d8c3fd20dd1955e978b7c33e86a2 |
+| IR report, functional | committed, `views/qcmp_func_ir.txt` (written by `make signoff`) | c846a39c771ceb019fe2ca9f548c7127 |
+| IR report, shift | committed, `views/qcmp_shift_ir.txt` (written by `make shift-ir`) | 9d25ef5f757e4d5a1a4b7a3ac5a304b8 |
+
+`make signoff` in signoff-r1 wrote every committed view again with equal
+content.
+
+### Known weaknesses
+
+- Thin margins: hold in `capture` at FF is +0.34 ps, with 12 checks within
+  5 ps (seven are `scan_en` into the register domain, five functional paths
+  from g0 into g1 or g2); hold in `capture` at TT +4.1 ps; setup in `func`
+  at SS +6.0 ps (the MBIST write data select into the g2 SRAMs); hold in
+  `func` at FF +8.4 ps. The die is 38 um2 under its goal. runs/paths-r1
+  gives each path and the first change if an ECO eats it.
+- The timing models carry no OCV, one late clock-to-output arc for each
+  output, and check `scan_in` at the head latch's opening edge. Hold at the
+  block's ports must be taken from the budgets; with the models, the chip
+  reads up to 7.7 ps of output hold miss at FF in the test modes, which was
+  not traced (views-r2).
+- The SRAM view has typical timing only, so figures through an SRAM at SS
+  and FF are estimates; one RC extraction serves every corner.
+- Sign-off's own notes: its DRC ran on 64 of the die's 320 windows, and its
+  RTL-to-netlist check settled 11 of 40,560 compare points by 20,000 random
+  cycles rather than by proof.
+- No mutant is unproved: the two survivors are proved equivalent, with the
+  SRAMs black-boxed.
+- The rule that picks the port registers is written out three times
+  (`flow/clock_split.tcl`, `flow/eco_targets.tcl`, `scripts/clock_skew.tcl`).
+  Merging them changes stage inputs and needs the split and ECO stages again.
+- The ECO crash of route-r4 (a double free in `repair_design`) was not
+  investigated. Route-r4 was given up for its port-register spread, and the
+  stages that the current commit builds did not crash.
+- No chip-level run has read the views.
 
 ## Using the repository
 
@@ -104,8 +157,10 @@ targets:
 | `make mutant-proof` | proves the two surviving `qcmp_tomb_check` mutants equivalent to the RTL (SBY, k-induction); `mutant-proof-bad` shows it failing on a mutant that the bench catches |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
 | `make cts`, `make route`, `make split`, `make eco` | clock tree with its balancing step, routing and the final report, the clock split on the routed layout with its routing, then the timing ECO with its routing, report and GDS |
-| `make -j 8 signoff NUM_CORES=14` | rebuilds what changed, runs the own checks below and `make views` on the routed layout, then the whole sign-off run (`SIGNOFF_JOBS`, default 6, cores) and writes the functional IR view; the checks run side by side with `CHECK_CORES` threads each (default 1) |
-| `make skew`, `make shift-ir` | clock spread per mode and corner (80 ps), port registers against their mean arrival in `func` (30 ps), and shift-mode IR drop (3% a rail); `skew-bad` and `shift-ir-bad` show each failing |
+| `make -j 8 signoff NUM_CORES=14` | rebuilds what changed, runs the own checks below and `make views` on the routed layout, then the whole sign-off run with the release bars (`SIGNOFF_JOBS`, default 6, cores), writes the functional IR view and runs `view-check` and `view-check-bad`; the checks run side by side with `CHECK_CORES` threads each (default 1) |
+| `make skew`, `make shift-ir` | clock spread per mode and corner (80 ps), port registers against their mean arrival in `func` (30 ps), and shift-mode IR drop at SS, TT and FF (3% a rail); `skew-bad` and `shift-ir-bad` show each failing |
+| `make view-check` | times the nine committed timing models in a chip-side wrapper and compares them with the last whole sign-off run; `view-check-bad` shows it failing on a model without one pin's checks |
+| `make report-path` | one endpoint's path on the routed layout with the last whole run's parasitics (`PATH_TO` in the environment, `PATH_MODE`, `PATH_CORNER`, `PATH_CHECK`); `scripts/slack_margin.py` counts the endpoints near zero slack in that run |
 | `make power-sources` | writes the bump feed points of the sign-off configuration again from the routed layout (the floorplan writes them too) |
 | `make check-final`, `make scan-sim-final` | floorplan, scan and SLVT targets, and the scan shift simulation, on the routed layout; `scan-sim-bad` shows the simulation failing on a broken chain and on SRAMs enabled in shift |
 | `make views` | hand-off views under `build/qcmp/views/`: GDS, LEF, netlist, SPEF, and a timing model with its SDC for each mode and corner (see *Quanzhou-CMP integration notes*) |
@@ -137,8 +192,8 @@ here.
 | `tests/cases/` | generated bench vectors and the bad floorplan settings |
 | `constraints/` | one SDC for each mode: `func`, `shift`, `capture` |
 | `flow/` | the flow settings and its Tcl hooks |
-| `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer, the mutant proofs and the layout picture |
+| `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer, the chip-side view check, the path report and slack margin count, the mutant proofs and the layout picture |
 | `views/` | hand-off views that are text: abstract, timing models, pin order, bump feed points, chains, the IR reports of both modes |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | the specification, the interface, integration notes, verification and the design review |
+| `doc/` | the specification, the interface, integration notes, verification, the design review and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
