@@ -182,8 +182,14 @@ These differences are printed by every run and not judged:
   synchronizer and early path at the ready register) to 48 ps worse
   (``out_data`` in ``capture`` at FF, -7.2 ps against +38.7 ps). With the
   chip clocked at the reference arrival and derated late by 5%, the test-mode
-  outputs at FF read up to 7.7 ps of hold miss at the chip. That was not
-  traced further. The chip must therefore take hold at the block's ports from
+  outputs at FF read up to 7.7 ps of hold miss at the chip. A report of
+  ``out_data[41]`` on the block (``shift`` at FF with the run's FF
+  parasitics, +39.7 ps where sign-off reads +37.0 ps, since its session picks
+  another reference register) shows part of the gap: the block's check takes 11.4 ps of
+  clock reconvergence credit on the path that the launch register shares
+  with its reference register, while the wrapper derates the whole 278 ps of
+  the chip flop's clock by 5% (14 ps) with no path shared with the block. The
+  rest, about 20 ps, was not traced. The chip must therefore take hold at the block's ports from
   the port budgets (a minimum of 0 ps on every port), which sign-off meets in
   every mode and corner, and not from the models.
 

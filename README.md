@@ -116,8 +116,9 @@ content.
 - The timing models carry no OCV, one late clock-to-output arc for each
   output, and check `scan_in` at the head latch's opening edge. Hold at the
   block's ports must be taken from the budgets; with the models, the chip
-  reads up to 7.7 ps of output hold miss at FF in the test modes, which was
-  not traced (views-r2).
+  reads up to 7.7 ps of output hold miss at FF in the test modes, about half
+  of it from clock reconvergence credit that the block takes and a chip flop
+  on its own tree does not get (views-r2).
 - The SRAM view has typical timing only, so figures through an SRAM at SS
   and FF are estimates; one RC extraction serves every corner.
 - Sign-off's own notes: its DRC ran on 64 of the die's 320 windows, and its
