@@ -38,3 +38,6 @@ What was not run
 ----------------
 
 No stage was rebuilt. The fresh-clone run of the same commit is release-r1.
+While this run went on, commit 2769170 changed how the view check's summary
+names its largest difference, and the view check ran with that change; what
+it judges is unchanged.
