@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - release-r1
+     - f241a6a
+     - make signoff in a fresh clone with an empty build folder; synthesis through the clock split stage equal to route-r3, split-r1 and repro-r1 byte for byte; stopped in the ECO stage by the end of the session, no verdict
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - release-r1.rst
    * - signoff-r1
      - f241a6a
      - make signoff with the release bars in the eco-r6 build: own checks, views, whole run (SIGNOFF PASS, 30 passed, goals and record among them) and the chip-side view check
