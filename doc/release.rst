@@ -25,8 +25,8 @@ stages were up to date, and gave SIGNOFF PASS with 30 checks passed, every
 own check passing and every bad-input run failing as it must. The same
 command from a fresh clone with an empty build folder (run release-r1) was
 started at the release commit. When these notes were written it had
-rebuilt synthesis through the clock split stage, every database equal to the
-earlier builds byte for byte, and was in the ECO stage, so the release's
+rebuilt synthesis through the clock split stage, its routed databases equal
+to the earlier builds byte for byte, and was in the ECO stage, so the release's
 fresh-clone verdict is still open. The earlier
 fresh-build runs repro-r1 and repro-r2 rebuilt the same layout byte for byte
 from the same stage inputs.

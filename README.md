@@ -34,7 +34,8 @@ only in how its summary names the largest difference. It is signed off by
 signoff-r1 in the eco-r6 build. The same command from a fresh clone with an
 empty build folder (run release-r1) was started at that commit and needs
 about five and a half hours. It had rebuilt the layout through the clock
-split stage, equal byte for byte to the earlier builds, and had not finished
+split stage, its routed databases equal byte for byte to the earlier
+builds, and had not finished
 when this state was recorded, so the release's own fresh-clone verdict is
 still open (see Release 1.0 below).
 
@@ -80,7 +81,7 @@ The runs, their figures and what each decided are in `runs/`.
 | Commit | f241a6a |
 | Command | `make -j 8 signoff NUM_CORES=14` (release bars, own checks, views, chip-side view check) |
 | Verdict in the eco-r6 build | **SIGNOFF PASS**, 30 checks passed, `make` exit 0 (run signoff-r1, 1 h 40 min beside another run) |
-| Verdict from a fresh clone | not yet: run release-r1 (started 17:52) had rebuilt synthesis through the clock split stage, every database equal to the earlier builds byte for byte, and was in the ECO stage when this was recorded |
+| Verdict from a fresh clone | not yet: run release-r1 (started 17:52) had rebuilt synthesis through the clock split stage, its routed databases equal to the earlier builds byte for byte, and was in the ECO stage when this was recorded |
 | Release notes | *Quanzhou-CMP release 1.0* (`doc/release.rst`) |
 
 The targets table above is that of signoff-r1.
