@@ -48,6 +48,12 @@ earlier builds, and its databases equal theirs byte for byte:
    * - ``split/6_final.v``
      - 280752c855b10cb4a7d744f21a975481
      - split-r1, repro-r1
+   * - ``eco/5_0_eco.odb``
+     - e0209dc7eb5f2e5845d9f8297e026baa
+     - eco-r6, repro-r2
+   * - ``eco/5_1_grt.odb``
+     - 29e38f932fa32e210747b2a25ccb70a8
+     - eco-r6, repro-r2
 
 The one exception is the routing stage's ``5_1_grt.odb``, which is
 400 bytes longer than repro-r1's. Its log differs from repro-r1's only in the
@@ -57,7 +63,9 @@ seven iterations (24,541, 3,472, 2,651, 88, 5, 5, 0) to an equal database.
 That is consistent with the folder name stored in the database, which was
 not checked further. Detailed routing of the first stage took 85 minutes
 (1,071% CPU, 28.9 GB peak) with signoff-r1 beside it; the split stage's took
-the same seven iterations as split-r1 (24,268 to 0).
+the same seven iterations as split-r1 (24,268 to 0). The ECO stage's
+detailed routing had begun the same way as eco-r6's (24,409 and 3,628
+violations after its first two iterations) when the work was landed.
 
 What was not run
 ----------------
