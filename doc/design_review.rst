@@ -17,7 +17,8 @@ the RTL and on both netlists, every layout check and every own script named
 below, and every one passed with the figures quoted, which equal those of
 eco-r6's whole run at commit 65a0197 and of repro-r2 (``make signoff`` in a
 fresh build at commit b6a9ea0). The four-state simulation and the mutant
-proofs ran in the CI rehearsal at commit f458da0.
+proofs ran in the CI rehearsal at commit f458da0. No finding is open: every
+row below passes in those runs.
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,8 @@ How to rebuild it
 Clone the repository at the release commit, link ``build/`` to an empty
 folder under ``/var/cache``, and run the command above. With the thread count
 pinned at 14, each stage repeats its databases byte for byte. The run takes
-about five and a half hours on 15 cores (routing 94 minutes, the clock split
-72, the ECO 74, the checks and the whole sign-off run about 90), with a peak
+about five and a half hours on 15 cores (routing 94 minutes and the clock
+split 72 in repro-r1, the ECO 74 in repro-r2, the checks and the whole
+sign-off run about 90 by the runs of repro-r2 and signoff-r1), with a peak
 of about 30 GB while detailed routing runs. ``make ci`` runs the RTL checks and the flow through
 placement in about 20 minutes.

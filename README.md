@@ -14,7 +14,8 @@ gating.
 The picture (`make picture`) shows run eco-r6 (195.6 um x 150.1 um) routed,
 over its placement density: the row of ten SRAMs along the north edge in mirrored
 pairs, and the logic below them, densest over the south band where the 1,310
-pins of the run, tombstone and output ports lie.
+pins of the run, tombstone and output ports lie. Run signoff-r1 signed off this
+same layout.
 
 **Status: signed off; release 1.0 at commit f241a6a.** The current commit
 builds run eco-r6: the layout of route-r3 (built from the RTL in an empty
@@ -44,7 +45,7 @@ still open (see Release 1.0 below).
 Figures of the routed layout come from run signoff-r1 (commit f241a6a, the
 eco-r6 layout): the whole sign-off run and the project's own scripts that
 `make signoff` runs. Every figure of the sign-off run but the mutant score
-equals that of eco-r6's run at 65a0197.
+and the RTL simulation time equals that of eco-r6's run at 65a0197.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -88,7 +89,7 @@ The targets table above is that of signoff-r1.
 
 ### Hand-off views
 
-| View | Where it comes from | MD5 (eco-r6 layout) |
+| View | Where it comes from | MD5 (signoff-r1 build of the eco-r6 layout, f241a6a) |
 | --- | --- | --- |
 | GDS | built by `make views` (`build/qcmp/views/qcmp.gds`), streamed by the ECO stage | differs from build to build only in its time stamps |
 | Netlist | built by `make views` (`build/qcmp/views/qcmp.v`); the ECO stage's `6_final.v` | b06b6575c1b6069a34304d4c9d2d2f89; 3fe8707f7adf260fe96804b7cdab3cdc |
