@@ -10,14 +10,16 @@ interface*. A later change to the architecture gets the same review.
 
 The bench runs named below are those of the self-checking testbench. The
 status column gives the result of the last run of each test. The last run
-of all of them is signoff-r1: ``make signoff`` with the release bars at
-commit f241a6a on the layout of eco-r6 (the clock split and ECO stages on the
-routed layout of route-r3, RTL frozen at 854f7d9). It ran every bench run on
+of all of them is release-r2: ``make signoff`` with the release bars in a
+fresh clone of commit 1146080 with an empty build folder, which rebuilt the
+layout of eco-r6 (the clock split and ECO stages on the routed layout of
+route-r3, RTL frozen at 854f7d9) byte for byte. It ran every bench run on
 the RTL and on both netlists, every layout check and every own script named
 below, and every one passed with the figures quoted, which equal those of
-eco-r6's whole run at commit 65a0197 and of repro-r2 (``make signoff`` in a
-fresh build at commit b6a9ea0). The four-state simulation and the mutant
-proofs ran in the CI rehearsal at commit f458da0. No finding is open: every
+signoff-r1 (the same command at commit f241a6a in the eco-r6 build) and of
+eco-r6's whole run at commit 65a0197 (there the mutant score was 96.7%, before the SRAM content check). The four-state simulation and the
+mutant proofs run in ``make ci``, which passed in continuous integration at
+commit 1146080. No finding is open: every
 row below passes in those runs.
 
 .. list-table::

@@ -10,7 +10,7 @@ one record every two cycles and hands the chip one 128-bit beat per cycle.
 What was signed off
 -------------------
 
-The release is commit f241a6a. One command rebuilds everything that
+The release is commit 1146080. One command rebuilds everything that
 changed and signs it off::
 
     make -j 8 signoff NUM_CORES=14
@@ -20,16 +20,13 @@ stage and the timing ECO, runs the project's own checks and their bad-input
 runs, writes the hand-off views, runs the whole sign-off command with the
 release bars (``signoff run signoff/qcmp.toml --release``, which allows no
 open item) and then the chip-side check of the timing models. Run
-signoff-r1 ran it at the release commit in the build folder of eco-r6, whose
-stages were up to date, and gave SIGNOFF PASS with 30 checks passed, every
-own check passing and every bad-input run failing as it must. The same
-command from a fresh clone with an empty build folder (run release-r1) was
-started at the release commit. When these notes were written it had
-rebuilt synthesis through the clock split stage, its routed databases equal
-to the earlier builds byte for byte, and was in the ECO stage, so the release's
-fresh-clone verdict is still open. The earlier
-fresh-build runs repro-r1 and repro-r2 rebuilt the same layout byte for byte
-from the same stage inputs.
+release-r2 ran it in a fresh clone of the release commit with an empty build
+folder, as one command, and gave SIGNOFF PASS with 30 checks passed, every
+own check passing and every bad-input run failing as it must. Each stage's
+databases equal those of the earlier fresh builds byte for byte, and the
+layout is that of run eco-r6. Run signoff-r1 had given the same verdict at
+commit f241a6a, whose build inputs equal the release commit's, in the build
+folder of eco-r6.
 
 The sign-off command checked the bench on the RTL and on both netlists,
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in
@@ -62,9 +59,9 @@ How to rebuild it
 
 Clone the repository at the release commit, link ``build/`` to an empty
 folder under ``/var/cache``, and run the command above. With the thread count
-pinned at 14, each stage repeats its databases byte for byte. The run takes
-about five and a half hours on 15 cores (routing 94 minutes and the clock
-split 72 in repro-r1, the ECO 74 in repro-r2, the checks and the whole
-sign-off run about 90 by the runs of repro-r2 and signoff-r1), with a peak
-of about 30 GB while detailed routing runs. ``make ci`` runs the RTL checks and the flow through
+pinned at 14, each stage repeats its databases byte for byte. Run release-r2
+took 6 h 30 min on 15 cores with nothing else running (synthesis to routing
+1 h 56 min, the clock split 1 h 29 min, the ECO 1 h 28 min, the checks, views and
+whole sign-off run 1 h 37 min), with a peak of 29.7 GB of memory in use while
+detailed routing ran. ``make ci`` runs the RTL checks and the flow through
 placement in about 20 minutes.

@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1, route-r2, eco-r2 to eco-r6, repro-r2 and signoff-r1 the figures are
+says otherwise. For route-r1, route-r2, eco-r2 to eco-r6, repro-r2, signoff-r1 and release-r2 the figures are
 the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from the whole run at commit 65a0197, for repro-r2 from its second whole run), on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - release-r2
+     - 1146080
+     - make signoff in a fresh clone with an empty build folder, as one command (6 h 30 min, 29.7 GB peak): every stage equal byte for byte to the earlier builds (ECO stage to eco-r6), own checks, views, whole run with the release bars (SIGNOFF PASS, 30 passed) and the chip-side view check
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10,373
+     - 66,395
+     - release-r2.rst
    * - release-r1
      - f241a6a
      - make signoff in a fresh clone with an empty build folder; synthesis through the clock split stage equal to route-r3, split-r1 and repro-r1 byte for byte; stopped in the ECO stage by the end of the session, no verdict

@@ -75,3 +75,7 @@ clone did not run to the end before the stop, so release 1.0 has no
 fresh-clone verdict yet. signoff-r1 ran the same command at the same commit
 in the eco-r6 build, whose ECO stage repro-r2 had rebuilt byte for byte from
 the same split database, and gave SIGNOFF PASS.
+
+Run release-r2 (``release-r2.rst``) then ran the same command to the end in a
+fresh clone of commit 1146080, whose build inputs equal f241a6a's, and gave
+SIGNOFF PASS.

@@ -14,64 +14,63 @@ gating.
 The picture (`make picture`) shows run eco-r6 (195.6 um x 150.1 um) routed,
 over its placement density: the row of ten SRAMs along the north edge in mirrored
 pairs, and the logic below them, densest over the south band where the 1,310
-pins of the run, tombstone and output ports lie. Run signoff-r1 signed off this
+pins of the run, tombstone and output ports lie. Runs signoff-r1 and release-r2 signed off this
 same layout.
 
-**Status: signed off; release 1.0 at commit f241a6a.** The current commit
+**Status: signed off; release 1.0 at commit 1146080.** The current commit
 builds run eco-r6: the layout of route-r3 (built from the RTL in an empty
 build folder), a clock split stage on it (`make split`, run split-r1) and
-the ECO stage. `make -j 8 signoff NUM_CORES=14` at commit f241a6a in the
-eco-r6 build (run signoff-r1) ran every own check and its bad-input run,
-the whole sign-off run with the release bars (`signoff run
-signoff/qcmp.toml --release`, which allows no open item) and the chip-side
-check of the timing models, and gave **SIGNOFF PASS**: 30 checks passed,
-and frozen, antenna, levels and faults have nothing to judge here.
-`signoff/pending` holds no row. The RTL is frozen at commit 854f7d9: a later
-RTL change needs a reason from a report, a review or a failing test.
+the ECO stage. `make -j 8 signoff NUM_CORES=14` in a fresh clone of commit
+1146080 with an empty build folder (run release-r2, 6 h 30 min) rebuilt every
+stage from the RTL to databases equal byte for byte to those of eco-r6, ran
+every own check and its bad-input run, the whole sign-off run with the
+release bars (`signoff run signoff/qcmp.toml --release`, which allows no
+open item) and the chip-side check of the timing models, and gave
+**SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults
+have nothing to judge here. `signoff/pending` holds no row. The RTL is
+frozen at commit 854f7d9: a later RTL change needs a reason from a report, a
+review or a failing test.
 
-Release 1.0 is commit f241a6a, the last commit that changes an input of the
-build. Later commits add records and documents, and change the view check
-only in how its summary names the largest difference. It is signed off by
-signoff-r1 in the eco-r6 build. The same command from a fresh clone with an
-empty build folder (run release-r1) was started at that commit and needs
-about five and a half hours. It had rebuilt the layout through the clock
-split stage, its routed databases equal byte for byte to the earlier
-builds, and had not finished
-when this state was recorded, so the release's own fresh-clone verdict is
-still open (see Release 1.0 below).
+Release 1.0 is commit 1146080. Its build inputs are those of f241a6a, which
+run signoff-r1 signed off in the eco-r6 build; between the two, only records
+and documents changed, and the view check's summary line (how it names the
+largest difference, not what it judges).
 
 ## Targets and measured figures
 
-Figures of the routed layout come from run signoff-r1 (commit f241a6a, the
-eco-r6 layout): the whole sign-off run and the project's own scripts that
-`make signoff` runs. Every figure of the sign-off run but the mutant score
-and the RTL simulation time equals that of eco-r6's run at 65a0197.
+Figures of the routed layout come from run release-r2 (commit 1146080,
+`make signoff` in a fresh clone, which rebuilt the eco-r6 layout byte for
+byte): the whole sign-off run and the project's own scripts that `make
+signoff` runs. Of the sign-off run's 122 figures, 121 equal those of
+signoff-r1 (the same command at f241a6a in the eco-r6 build; the RTL
+simulation time differs), and 120 those of eco-r6's run at 65a0197 (the
+mutant score and the RTL simulation time differ).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | signoff-r1, f241a6a |
-| Bench runs on the RTL | all pass | 12 of 12 | signoff-r1, f241a6a |
-| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST and the SRAM content check) | signoff-r1, f241a6a |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20; both survivors proved equivalent (`make mutant-proof`) | signoff-r1, f241a6a; proofs in the CI rehearsal at f458da0 |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | signoff-r1, f241a6a |
-| No control output unknown after reset (Icarus) | required | passes | `make four-state` in the CI rehearsal at f458da0 |
-| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | route-r3, 3aff438 (placed count repeated by the CI rehearsal at f458da0); signoff-r1, f241a6a |
-| Die area (outline at RTL freeze) | at most 29,400 um2 | 29,362 um2 (195.6 um x 150.1 um) | signoff-r1 goals, f241a6a |
-| Starting utilization | 53% | 53.0% | signoff-r1 (`make check-final`), f241a6a |
-| Aspect ratio, long side south | 1.3:1 | 1.303 | signoff-r1, f241a6a |
-| SLVT share | at most 25% | 15.6% of 66,393 cells | signoff-r1 (`make check-final`), f241a6a |
-| Scan chains balanced | 16 within 5% | 823 to 824 flops | signoff-r1 (`make check-final`), f241a6a |
-| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | signoff-r1 (`make scan-sim-final`), f241a6a |
-| Setup slack, every mode, SS | 0 ps | `func` +6.0 ps (SS), +173.0 (TT), +243.5 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, where the chain head latches borrow 285 ps at SS; worst path to a flop +3.59 ns in `shift` and +1.39 ns in `capture` at SS | signoff-r1, f241a6a; paths-r1 |
-| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +18.0, +15.3 and +8.4 ps; `shift` +18.0, +15.3 and +8.4 ps; `capture` +6.5, +4.1 and +0.34 ps | signoff-r1, f241a6a |
-| Endpoints within 5 ps of zero slack | (record) | setup: none but the 16 borrowing head latches of the test modes; hold: 1 in `capture` at TT, 12 in `capture` at FF, none elsewhere | signoff-r1 (`scripts/slack_margin.py`), f241a6a; paths-r1 |
-| Skew, `clk` and each shift group | 80 ps | `clk` 72.9 ps at SS, 56.7 at TT, 55.5 at FF; groups 21.6 to 54.2 ps; `reg_clk` and `test_clk` 12.9 to 13.7 ps | signoff-r1 (`make skew`), f241a6a |
-| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 48.2 ps | signoff-r1, f241a6a |
-| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 23.0, 16.2 and 16.5 ps from their own mean at SS, TT and FF, and 23.8, 22.8 and 24.4 ps from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals); sign-off's port_skew items, midway between early and late arrivals, 20.5, 19.7 and 21.2 ps; `reg_clk` 8.2 to 9.3 ps | signoff-r1, f241a6a |
-| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | signoff-r1, f241a6a |
-| Static IR, shift, at SS, TT and FF | 3% per rail | worst at FF, where a 1 ns window holds three groups: 1.01% VDD, 0.80% VSS (TT 0.76% and 0.69%, SS 0.77% and 0.69%) | signoff-r1 (`make shift-ir`), f241a6a; shift-ir-r1 |
-| Routing, DRC, LVS | clean | routing, DRC and LVS pass | signoff-r1, f241a6a |
-| Timing models read at the chip | every port, arc class and clock | all nine pass; largest judged setup difference from the block 32.5 ps (limit 50) | signoff-r1 (`make view-check`), f241a6a; views-r2 |
+| Throughput, cycles per record (workload) | at most 2.0 | 2.0 | release-r2, 1146080 |
+| Bench runs on the RTL | all pass | 12 of 12 | release-r2, 1146080 |
+| Bench on the synthesized and final netlists | all pass | passes (gatesim, 24 of 24 items, with MBIST and the SRAM content check) | release-r2, 1146080 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20; both survivors proved equivalent (`make mutant-proof`) | release-r2, 1146080; proofs in `make ci`, continuous integration at 1146080 |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | release-r2, 1146080 |
+| No control output unknown after reset (Icarus) | required | passes | `make four-state` in `make ci`, continuous integration at 1146080 |
+| Placed cells | about 50,000 | 49,298 placed; 66,395 after the ECO, with the clock tree, the flow's hold delay cells and the ECO's new cells | release-r2, 1146080 (placed database equal to route-r3's) |
+| Die area (outline at RTL freeze) | at most 29,400 um2 | 29,362 um2 (195.6 um x 150.1 um) | release-r2 goals, 1146080 |
+| Starting utilization | 53% | 53.0% | release-r2 (`make check-final`), 1146080 |
+| Aspect ratio, long side south | 1.3:1 | 1.303 | release-r2, 1146080 |
+| SLVT share | at most 25% | 15.6% of 66,393 cells | release-r2 (`make check-final`), 1146080 |
+| Scan chains balanced | 16 within 5% | 823 to 824 flops | release-r2 (`make check-final`), 1146080 |
+| Scan shift simulation, final netlist | every chain | 32 of 32 steps pass; ten SRAMs clocked in shift, never accessed | release-r2 (`make scan-sim-final`), 1146080 |
+| Setup slack, every mode, SS | 0 ps | `func` +6.0 ps (SS), +173.0 (TT), +243.5 (FF); `shift` and `capture` 0 ps on the `scan_in` port budget, where the chain head latches borrow 285 ps at SS; worst path to a flop +3.59 ns in `shift` and +1.39 ns in `capture` at SS | release-r2, 1146080; paths-r1 |
+| Hold slack, every mode, SS, TT and FF | 0 ps | `func` +18.0, +15.3 and +8.4 ps; `shift` +18.0, +15.3 and +8.4 ps; `capture` +6.5, +4.1 and +0.34 ps | release-r2, 1146080 |
+| Endpoints within 5 ps of zero slack | (record) | setup: none but the 16 borrowing head latches of the test modes; hold: 1 in `capture` at TT, 12 in `capture` at FF, none elsewhere | release-r2 (`scripts/slack_margin.py`), 1146080; paths-r1 |
+| Skew, `clk` and each shift group | 80 ps | `clk` 72.9 ps at SS, 56.7 at TT, 55.5 at FF; groups 21.6 to 54.2 ps; `reg_clk` and `test_clk` 12.9 to 13.7 ps | release-r2 (`make skew`), 1146080 |
+| Clock pin slew at TT | 60 ps (sign-off's clocks check) | 48.2 ps | release-r2, 1146080 |
+| Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 23.0, 16.2 and 16.5 ps from their own mean at SS, TT and FF, and 23.8, 22.8 and 24.4 ps from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals); sign-off's port_skew items, midway between early and late arrivals, 20.5, 19.7 and 21.2 ps; `reg_clk` 8.2 to 9.3 ps | release-r2, 1146080 |
+| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | release-r2, 1146080 |
+| Static IR, shift, at SS, TT and FF | 3% per rail | worst at FF, where a 1 ns window holds three groups: 1.01% VDD, 0.80% VSS (TT 0.76% and 0.69%, SS 0.77% and 0.69%) | release-r2 (`make shift-ir`), 1146080; shift-ir-r1 |
+| Routing, DRC, LVS | clean | routing, DRC and LVS pass | release-r2, 1146080 |
+| Timing models read at the chip | every port, arc class and clock | all nine pass; largest judged setup difference from the block 32.5 ps (limit 50) | release-r2 (`make view-check`), 1146080; views-r2 |
 
 The runs, their figures and what each decided are in `runs/`.
 
@@ -79,21 +78,21 @@ The runs, their figures and what each decided are in `runs/`.
 
 | Item | Value |
 | --- | --- |
-| Commit | f241a6a |
+| Commit | 1146080 (build inputs equal to those of f241a6a) |
 | Command | `make -j 8 signoff NUM_CORES=14` (release bars, own checks, views, chip-side view check) |
-| Verdict in the eco-r6 build | **SIGNOFF PASS**, 30 checks passed, `make` exit 0 (run signoff-r1, 1 h 40 min beside another run) |
-| Verdict from a fresh clone | not yet: run release-r1 (started 17:52) had rebuilt synthesis through the clock split stage, its routed databases equal to the earlier builds byte for byte, and was in the ECO stage when this was recorded |
+| Verdict from a fresh clone with an empty build folder | **SIGNOFF PASS**, 30 checks passed, every own check passed and every bad-input run failed as it must, `make` exit 0 (run release-r2: 6 h 30 min wall time, 29.7 GB peak memory, nothing else on the machine) |
+| Verdict in the eco-r6 build | **SIGNOFF PASS**, 30 checks passed, `make` exit 0 (run signoff-r1 at f241a6a) |
 | Release notes | *Quanzhou-CMP release 1.0* (`doc/release.rst`) |
 
-The targets table above is that of signoff-r1.
+The targets table above is that of release-r2.
 
 ### Hand-off views
 
-| View | Where it comes from | MD5 (signoff-r1 build of the eco-r6 layout, f241a6a) |
+| View | Where it comes from | MD5 (release-r2, 1146080) |
 | --- | --- | --- |
 | GDS | built by `make views` (`build/qcmp/views/qcmp.gds`), streamed by the ECO stage | differs from build to build only in its time stamps |
 | Netlist | built by `make views` (`build/qcmp/views/qcmp.v`); the ECO stage's `6_final.v` | b06b6575c1b6069a34304d4c9d2d2f89; 3fe8707f7adf260fe96804b7cdab3cdc |
-| SPEF | built by `make views` (`build/qcmp/views/qcmp.spef`) | 07a8924e5e97526d1ab2b67719b4ee56 |
+| SPEF | built by `make views` (`build/qcmp/views/qcmp.spef`) | 504a87ace2ef5018c1c52026dd7f561d (differs from build to build only in its `*DATE` line) |
 | Abstract | committed, `views/qcmp.lef` (rebuilt and compared by sign-off) | 3abfdbcaf67a1d234bd3527b3135e8a3 |
 | Timing model `func` slow / typ / fast | committed, `views/qcmp_func_*.lib` (rebuilt and compared by sign-off) | 7c5f08c694f393a08c0115b52c207846 / 62f2f1d0d344d43e32368737472834fc / f36dba21989af22bc6309881ee9e3738 |
 | Timing model `shift` slow / typ / fast | committed, `views/qcmp_shift_*.lib` | 0522b5f466d258fac4dff1c90ca17be3 / cb78345e7c92e612ba71ba1662330e8a / 45e87742e0ef491b8b557ca8af9a0aed |
@@ -105,8 +104,10 @@ The targets table above is that of signoff-r1.
 | IR report, functional | committed, `views/qcmp_func_ir.txt` (written by `make signoff`) | c846a39c771ceb019fe2ca9f548c7127 |
 | IR report, shift | committed, `views/qcmp_shift_ir.txt` (written by `make shift-ir`) | 9d25ef5f757e4d5a1a4b7a3ac5a304b8 |
 
-`make signoff` in signoff-r1 wrote every committed view again with equal
-content.
+`make signoff` in release-r2 wrote every committed view again with equal
+content (`git status` of the clone clean after the run). The built netlist
+equals that of the eco-r6 build (signoff-r1), and the SPEF differs from it
+only in its `*DATE` line.
 
 ### Known weaknesses
 
