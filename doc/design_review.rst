@@ -17,10 +17,11 @@ route-r3, RTL frozen at 854f7d9) byte for byte. It ran every bench run on
 the RTL and on both netlists, every layout check and every own script named
 below, and every one passed with the figures quoted, which equal those of
 signoff-r1 (the same command at commit f241a6a in the eco-r6 build) and of
-eco-r6's whole run at commit 65a0197 (there the mutant score was 96.7%, before the SRAM content check). The four-state simulation and the
-mutant proofs run in ``make ci``, which passed in continuous integration at
-commit 1146080. No finding is open: every
-row below passes in those runs.
+eco-r6's whole run at commit 65a0197 (there the mutant score was 96.7%,
+before the SRAM content check). The four-state simulation and the mutant
+proofs run in ``make ci``, which passed in the continuous integration of the
+landing of commit 1146080. No finding is open: every row below passes in
+those runs.
 
 .. list-table::
    :header-rows: 1

@@ -115,8 +115,9 @@ only in its `*DATE` line.
   5 ps (seven are `scan_en` into the register domain, five functional paths
   from g0 into g1 or g2); hold in `capture` at TT +4.1 ps; setup in `func`
   at SS +6.0 ps (the MBIST write data select into the g2 SRAMs); hold in
-  `func` at FF +8.4 ps. The die is 38 um2 under its goal. runs/paths-r1
-  gives each path and the first change if an ECO eats it.
+  `func` at FF +8.4 ps (release-r2, 1146080). The die is 38 um2 under its
+  goal (release-r2 goals). runs/paths-r1 gives each path and the first
+  change if an ECO eats it.
 - The timing models carry no OCV, one late clock-to-output arc for each
   output, and check `scan_in` at the head latch's opening edge. Hold at the
   block's ports must be taken from the budgets; with the models, the chip
@@ -125,11 +126,11 @@ only in its `*DATE` line.
   on its own tree does not get (views-r2).
 - The SRAM view has typical timing only, so figures through an SRAM at SS
   and FF are estimates; one RC extraction serves every corner.
-- Sign-off's own notes: its DRC ran on 64 of the die's 320 windows, and its
-  RTL-to-netlist check settled 11 of 40,560 compare points by 20,000 random
+- Sign-off's own notes in release-r2: its DRC ran on 64 of the die's 320
+  windows, and its RTL-to-netlist check settled 11 of 40,560 compare points by 20,000 random
   cycles rather than by proof.
-- No mutant is unproved: the two survivors are proved equivalent, with the
-  SRAMs black-boxed.
+- No mutant is unproved: the two survivors of release-r2 are proved
+  equivalent by `make mutant-proof`, with the SRAMs black-boxed.
 - The rule that picks the port registers is written out three times
   (`flow/clock_split.tcl`, `flow/eco_targets.tcl`, `scripts/clock_skew.tcl`).
   Merging them changes stage inputs and needs the split and ECO stages again.
