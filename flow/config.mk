@@ -168,11 +168,14 @@ export QCMP_RECOVER_HOLD_MARGIN  = 20
 # result against its own extracted wires and changes no wire, so these
 # margins (ps, and percent for slew) cover no reroute. Func setup keeps
 # release 1.0's +6.0 ps at SS and func hold its +8.4 ps at FF; the test
-# modes keep 5 ps. At most QCMP_FIX_MAX_SWAPS cells change.
+# modes keep 7 ps, above release 1.0's +6.5 ps in capture at SS (with 5 ps,
+# fix-r6 left a capture path at SS on +6.2 ps, whose two cells then took
+# the slowest flavour in a trial of this margin). At most
+# QCMP_FIX_MAX_SWAPS cells change.
 export QCMP_FIX_SLEW_MARGIN      = 5
 export QCMP_FIX_SETUP_MARGIN     = 8
 export QCMP_FIX_HOLD_MARGIN      = 12
-export QCMP_FIX_TEST_HOLD_MARGIN = 5
+export QCMP_FIX_TEST_HOLD_MARGIN = 7
 export QCMP_FIX_MAX_SWAPS        = 2000
 # clk spread at SS (ps) that the stage brings the registers within, 2 ps
 # inside the specification's 80 ps: fix-r4 read 80.3 ps
