@@ -310,8 +310,16 @@ gap. The release run of 1.1 in a fresh clone has not been made.
      - holds, thinner: after the clock tree of route-r6 the worst path into
        a gate enable had +43.6 ps at SS (placement estimate), on eco-r7
        +45.0 ps on extracted wires, and in signoff-r3 +10.8 ps at SS
-       (``walk_phase[1]`` into the gate of ``u_sram_b1_w3``); the fall since
-       eco-r7 was not traced
+       (``walk_phase[1]`` into the gate of ``u_sram_b1_w3``). Path reports
+       of that path in ``func`` at SS on the flow's own extraction of each
+       stage's database read +59.3 ps on route-r7's routed database, +10.7
+       on eco-r8's and +10.8 on fix-r6's: the ECO's leakage recovery took
+       ``u_tomb_check/_16701_`` (OA21x2) from SL to R, +36.0 ps of delay
+       and 40 ps more slew into the buffer after it, which lost another
+       4 ps. Why the recovery's own session allowed the swap with its 20 ps
+       margin was not traced. The gate's setup time there is 110 ps, since
+       its clock pin, on a 75 ps wire from the g2 feed buffer
+       ``delaybuf_79_clk``, sees 249 ps of slew at SS
    * - G3
      - high
      - The ECO step that clocks the SRAMs later adds a buffer after the SRAM

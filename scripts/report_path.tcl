@@ -42,4 +42,4 @@ close $stream
 if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
   error "report_path: no slack in $::env(QCMP_PATH_REPORT)"
 }
-puts "report_path: slack $slack ns"
+puts "report_path: slack $slack ps"
