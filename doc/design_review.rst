@@ -272,7 +272,9 @@ faults found are G1 to G9. G1, G3 and G5 to G7 and G9 are fixed and shown
 so by the whole sign-off run signoff-r3 on the 1.1 layout of fix-r6 (commit
 06516e4) and the own checks beside it. G2 holds with a thinner margin than
 before, G4 stays open with its cause not traced, and G8 stands as a listed
-gap. The release run of 1.1 in a fresh clone has not been made.
+gap. The release run of 1.1 in a fresh clone (release-r3, commit 5b3d3a3),
+whose layout differs from fix-r6 in the flavour of 16 cells, passed the same
+checks.
 
 .. list-table::
    :header-rows: 1

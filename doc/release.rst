@@ -70,13 +70,15 @@ Quanzhou-CMP release 1.1
 ========================
 
 Release 1.1 recovers power at the workload of release 1.0 without giving back
-any target or margin of 1.0. It is not released yet: the notes below say what
-has changed, what it saved and what it cost, measured on the 1.1 layout of
-run fix-r6 in the work build, and the release commit, its verdict and its
-figures will be added when ``make signoff`` has run on it in a fresh clone.
-The whole sign-off run on that layout in the work build (signoff-r3, with
-``--record``) passed all 29 checks that apply, with the project's own
-checks, their bad-input runs and the chip-side view check.
+any target or margin of 1.0. Its commit is 5b3d3a3. ``make -j 8 signoff
+NUM_CORES=14`` in a fresh clone of that commit with an empty build folder
+(run release-r3) gave SIGNOFF PASS with the release bars, the own checks
+passed and their bad-input runs failed as they must, the views came out
+equal to those committed and the chip-side view check passed. It took
+4 h 44 min of wall time, with a peak of 33.3 GB of memory in use while the
+ECO stage's detailed routing ran.
+The notes below say what changed, what it saved and what it cost; the
+figures are release-r3's unless another run is named.
 
 What changed, and why
 ---------------------
@@ -118,6 +120,9 @@ charges whether the chip enable is high or not. The chip enable is high in
   the reroute of every net moved single paths by up to 48 ps (eco-r8), and
   an incremental reroute of a few nets on the routed database did not serve
   (fix-r1, fix-r2). The checks, the views and sign-off read its result.
+  It holds test-mode hold paths 7 ps over the bar, above release 1.0's
+  +6.5 ps capture hold at SS: with 5 ps, fix-r6 had left a capture path at
+  +6.2 ps whose two cells stood at the fastest flavour (fix-r7).
 
 The SRAM gate change was reviewed for failures as the design review
 describes (G1 to G9 there).
@@ -156,5 +161,8 @@ bring the ``clk`` spread from 80.3 to 74.5 ps.
 
 In margin, on fix-r6's sign-off slack check against release-r2: func setup at SS
 +8.1 ps (+6.0), func hold at FF +8.9 ps (+8.4), shift hold at FF +15.1 ps
-(+8.4), capture hold at FF +4.9 ps (+0.34) and at SS +6.2 ps (+6.5), the one
-figure 0.3 ps short of 1.0's, which ``signoff/pending`` lists.
+(+8.4), capture hold at FF +4.9 ps (+0.34) and at SS +6.2 ps (+6.5), 0.3 ps
+short of 1.0's. The fix stage's test-mode margin of 7 ps (fix-r7, the
+released layout) took capture hold at SS to +13.5 ps and at TT to +13.3 ps,
+and func hold at SS to +32.0 ps, with 16 cells in other flavours than
+fix-r6 and no other slack changed (paths-r3). Every slack of 1.0 holds.

@@ -84,6 +84,7 @@ Capture hold at SS rose from +6.2 to +13.5 ps and at TT from +9.1 to
 the slew equal fix-r6's. ``scripts/power_breakdown.py`` on the power run:
 56.068 mW (fix-r6 56.069), leakage 1.434 mW, 8,860 SLVT cells (8,872).
 
-With this margin every slack of release 1.0 holds. The release run builds
-the stage from commit fb501e3 on; this record is the trial that chose the
-margin, in the work build, and not that build.
+With this margin every slack of release 1.0 holds. This record is the
+trial that chose the margin, in the work build. The release run release-r3
+(commit 5b3d3a3) built the stage from its rule in an empty folder and gave
+the same swap list and databases, byte for byte.

@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest first. Slack is at the
 slow corner (setup) and the fast corner (hold) in mode ``func`` unless a record
-says otherwise. For route-r1, route-r2, route-r7, eco-r2 to eco-r8, fix-r4 to fix-r6, repro-r2, signoff-r1 and release-r2 the figures are
+says otherwise. For route-r1, route-r2, route-r7, eco-r2 to eco-r8, fix-r4 to fix-r7, repro-r2, signoff-r1, release-r2 and release-r3 the figures are
 the sign-off command's (for eco-r4 from its slack and clocks checks alone, for eco-r6 from the whole run at commit 65a0197, for repro-r2 from its second whole run), on extracted parasitics, and its cell area leaves out taps, fill
 and the SRAMs.
 For the placement runs they are the flow's, with ideal clocks, and the area is
@@ -25,6 +25,39 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - release-r3
+     - 5b3d3a3
+     - release 1.1: make signoff in a fresh clone with an empty build folder, 4 h 44 min, 33.3 GB; SIGNOFF PASS with the release bars (29 checks; lock not applicable in the clone, signoff lock passed in the work tree); own checks, bad-input runs and the view check as they must; databases equal to route-r7, eco-r8 and fix-r7; 56.07 mW
+     - +8.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,749
+     - -
+     - release-r3.rst
+   * - paths-r3
+     - 5b3d3a3
+     - worst paths and endpoints within 5 ps of release-r3 beside release 1.0's (no run of its own)
+     - +8.1
+     - 0
+     - +8.9
+     - -
+     - -
+     - -
+     - -
+     - paths-r3.rst
+   * - fix-r7
+     - b57710c
+     - fix session with a test-mode hold margin of 7 ps on eco-r8 (62 cells): capture hold at SS +6.2 to +13.5 ps; sign-off slack, electrical, power and LVS pass, 56.07 mW; the margin of fb501e3
+     - +8.1
+     - 0
+     - +8.9
+     - -
+     - -
+     - -
+     - -
+     - fix-r7.rst
    * - signoff-r3
      - 06516e4
      - whole sign-off run on fix-r6 in the work build with --record: SIGNOFF PASS, 29 checks; own checks, bad-input runs and the view check pass as they must; 56.07 mW

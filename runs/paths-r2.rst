@@ -112,8 +112,11 @@ What each change cost or gave
   test-mode targets.
 - ``capture`` hold at SS, +6.2 ps (+6.5), 0.3 ps short of 1.0's figure:
   the output port's g3 to g0 paths (``record`` into ``skid_data``) as in 1.0,
-  through an AND2 and an AOI21 that the fix stage left at R, the slowest
-  flavour; more delay there takes a hold cell, and so a reroute. At FF
+  through an AND2 and an AOI21. This record first said that the fix stage
+  had left them at R, the slowest flavour; they were at SL, the fastest,
+  and the stage had not been asked to take them up, since its test-mode
+  margin of 5 ps lay under the path's +6.2 ps (fix-r7, which mends it, and
+  paths-r3). At FF
   +4.9 ps (+0.34): the ``scan_en`` branch into the register domain, 1.0's
   worst, took hold cells from the ECO's targets.
 - The ECO's clock moves (11 pads taken out, six early port registers moved

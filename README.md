@@ -17,19 +17,17 @@ pairs, and the logic below them, densest over the south band where the 1,310
 pins of the run, tombstone and output ports lie. Runs signoff-r1 and release-r2 signed off this
 same layout.
 
-**Status: release 1.0 (commit 1146080) is signed off; release 1.1 is a
-candidate and not released.** Release 1.1 gates the clock of each SRAM with
-its chip enable, which the power report of 1.0 asked for: the kit's SRAM
-charges its clock pin energy on every edge, enabled or not, and the memories
-are enabled in 38.5% of the workload's cycles. It is the first RTL change
-after the freeze at commit 854f7d9, and it keeps the outline and pin order of
-1.0. On the 1.1 layout (run fix-r6) the sign-off power check reads 56.07 mW
-at the workload against 73.56 mW for 1.0, and every slack of 1.0 holds but
-capture hold at SS, 0.3 ps short; the section *Release 1.1* below gives the
-figures, the whole sign-off run on it (signoff-r3, **SIGNOFF PASS**, 29
-checks, in the work build with `--record`) and what is open. The release run
-of 1.1 in a fresh clone has not been made, so 1.1 is not signed off as a
-release.
+**Status: release 1.0 (commit 1146080) and release 1.1 (commit 5b3d3a3)
+are signed off.** Release 1.1 gates the clock of each SRAM with its chip
+enable, which the power report of 1.0 asked for: the kit's SRAM charges its
+clock pin energy on every edge, enabled or not, and the memories are enabled
+in 38.5% of the workload's cycles. It is the first RTL change after the
+freeze at commit 854f7d9, and it keeps the outline and pin order of 1.0. On
+the 1.1 layout the sign-off power check reads 56.07 mW at the workload
+against 73.56 mW for 1.0, and every slack of 1.0 holds. `make signoff` in a
+fresh clone of 5b3d3a3 with an empty build folder (run release-r3) gave
+**SIGNOFF PASS** with the release bars; the section *Release 1.1* below gives
+the figures and what is open.
 
 ## Targets and measured figures of release 1.0
 
@@ -145,40 +143,47 @@ only in its `*DATE` line.
   stages that the current commit builds did not crash.
 - No chip-level run has read the views.
 
-## Release 1.1 (candidate)
+## Release 1.1
 
 Release 1.1 recovers power at the workload of 1.0 and keeps every target of
-1.0 at its bar. It is not released: the release command has not yet run in a
-fresh clone with an empty build folder. The figures below come from the 1.1
-layout of run fix-r6 (commit 06516e4, the build inputs of every later commit
-so far) in the work build: the own checks of `make -j 8 signoff NUM_CORES=14`
-and the whole sign-off run signoff-r3 (`signoff run signoff/qcmp.toml
---record`, which wrote `runs/signoff.csv`; the release bars refuse to record,
-so the recording run is one of its own). The targets are those of the job,
-beside the locked limits, which do not change. `runs/fix-r6.png` shows the
-layout.
+1.0 at its bar. Its figures come from run release-r3: `make -j 8 signoff
+NUM_CORES=14` in a fresh clone of commit 5b3d3a3 with an empty build folder,
+as one command, which rebuilt every stage from the RTL, ran the own checks
+and their bad-input runs, wrote the views, ran the whole sign-off with the
+release bars and the chip-side view check. Its fix stage came out byte for
+byte equal to fix-r7 in the work build, and its ECO stage to eco-r8.
+`runs/signoff.csv` was recorded by signoff-r3 (`signoff run
+signoff/qcmp.toml --record`; the release bars refuse to record), on the
+fix-r6 layout, which differs from the released one only in the threshold
+flavour of 16 cells; the release run's record check compared its figures
+with it. The
+targets are those of the job, beside the locked limits, which do not
+change. `runs/fix-r6.png` shows the layout: the fix stage swaps flavours
+within one footprint, so the released layout has the same cells in the same
+places and the same wires.
 
-| Target of 1.1 | Bar | Release 1.0 (release-r2) | 1.1 (fix-r6) | Run |
+| Target of 1.1 | Bar | Release 1.0 (release-r2) | Release 1.1 (release-r3) | Run |
 | --- | --- | --- | --- | --- |
-| Power at the workload (sign-off `power`) | at most 58.0 mW | 73.56 mW | 56.07 mW (23.8% less) | signoff-r3 |
-| Leakage at the workload | no higher than 1.0 | not kept | 1.434 mW, of which the SRAMs 1.289 | signoff-r3 |
-| SLVT share | at most 25% | 15.6% of 66,393 cells | 12.6% of 70,285 cells | signoff-r3 (`make check-final`) |
-| Setup, `func` at SS (5% OCV, 28 ps) | at least 1.0's +6.0 ps | +6.0 ps | +8.1 ps | signoff-r3 |
-| Setup, `shift` and `capture` | 0 ps | 0 ps (head latches) | 0 ps (head latches) | signoff-r3 |
-| Hold, `func` at SS / TT / FF (10 ps) | at least 1.0's | +18.0 / +15.3 / +8.4 ps | +24.7 / +19.2 / +8.9 ps | signoff-r3 |
-| Hold, `shift` at SS / TT / FF | at least 1.0's | +18.0 / +15.3 / +8.4 ps | +38.7 / +23.9 / +15.1 ps | signoff-r3 |
-| Hold, `capture` at SS / TT / FF | at least 1.0's | +6.5 / +4.1 / +0.34 ps | +6.2 / +9.1 / +4.9 ps (SS 0.3 ps short of 1.0) | signoff-r3 |
-| Endpoints within 5 ps | (record) | 16 head latches; hold 1 at TT and 12 at FF in `capture` | 16 head latches; hold 1 at FF in `capture` | paths-r2 (signoff-r3) |
-| Skew, `clk` at SS / TT / FF | 80 ps | 72.9 / 56.7 / 55.5 ps | 74.5 / 66.3 / 64.0 ps | signoff-r3 (`make skew`) |
-| Skew, shift groups | 80 ps | 21.6 to 54.2 ps | 25.2 to 44.8 ps | signoff-r3 (`make skew`) |
-| Port registers from their own mean, SS / TT / FF | 30 ps | 23.0 / 16.2 / 16.5 ps | 26.8 / 19.5 / 15.4 ps | signoff-r3 (`make skew`) |
-| Port registers from the mean of every `clk` register, SS | 30 ps | 23.8 ps | 27.7 ps | signoff-r3 (`make skew`) |
-| Static IR, `func` at peak | 2.4% a rail | 1.98% VDD / 1.81% VSS | 1.35% VDD / 1.25% VSS | signoff-r3 |
-| Static IR, shift at SS, TT and FF | 3% a rail | worst 1.01% VDD at FF | worst 0.93% VDD at FF | signoff-r3 (`make shift-ir`) |
-| Chains | 16 within 5% | 823 to 824 | 823 to 824 | signoff-r3 (`make check-final`) |
-| Scan shift simulation | every chain; no SRAM clock edge in shift | 32 of 32 | 32 of 32, no SRAM clocked in shift; both bad inputs fail | signoff-r3 (`make scan-sim-final`, `scan-sim-bad`) |
-| Die, outline, aspect, pin order | those of 1.0, at most 29,400 um2 | 195.588 x 150.120 um | the same; `views/qcmp.pins` unchanged | signoff-r3 (`make check-final`) |
-| Throughput | 2.0 cycles per record | 2.0 | 2.0 | signoff-r3 (bench) |
+| Power at the workload (sign-off `power`) | at most 58.0 mW | 73.56 mW | 56.07 mW (23.8% less) | release-r3 |
+| Leakage at the workload | no higher than 1.0 | not kept | 1.434 mW, of which the SRAMs 1.289 | release-r3 (`scripts/power_breakdown.py`) |
+| SLVT share | at most 25% | 15.6% of 66,393 cells | 12.6% of 70,285 cells | release-r3 (`make check-final`) |
+| Setup, `func` at SS (5% OCV, 28 ps) | at least 1.0's +6.0 ps | +6.0 ps | +8.1 ps | release-r3 |
+| Setup, `shift` and `capture` | 0 ps | 0 ps (head latches) | 0 ps (head latches) | release-r3 |
+| Hold, `func` at SS / TT / FF (10 ps) | at least 1.0's | +18.0 / +15.3 / +8.4 ps | +32.0 / +19.2 / +8.9 ps | release-r3 |
+| Hold, `shift` at SS / TT / FF | at least 1.0's | +18.0 / +15.3 / +8.4 ps | +38.7 / +23.9 / +15.1 ps | release-r3 |
+| Hold, `capture` at SS / TT / FF | at least 1.0's | +6.5 / +4.1 / +0.34 ps | +13.5 / +13.3 / +4.9 ps | release-r3 |
+| Endpoints within 5 ps | (record) | 16 head latches; hold 1 at TT and 12 at FF in `capture` | 16 head latches; hold 1 at FF in `capture` | paths-r3 (release-r3) |
+| Skew, `clk` at SS / TT / FF | 80 ps | 72.9 / 56.7 / 55.5 ps | 74.5 / 66.3 / 64.0 ps | release-r3 (`make skew`) |
+| Skew, shift groups | 80 ps | 21.6 to 54.2 ps | 25.2 to 44.8 ps | release-r3 (`make skew`) |
+| Port registers from their own mean, SS / TT / FF | 30 ps | 23.0 / 16.2 / 16.5 ps | 26.8 / 19.5 / 15.4 ps | release-r3 (`make skew`) |
+| Port registers from the mean of every `clk` register, SS / TT / FF | 30 ps | 23.8 / 22.8 / 24.4 ps | 27.7 / 27.6 / 28.8 ps | release-r3 (`make skew`) |
+| Static IR, `func` at peak | 2.4% a rail | 1.98% VDD / 1.81% VSS | 1.35% VDD / 1.25% VSS | release-r3 |
+| Static IR, shift at SS, TT and FF | 3% a rail | worst 1.01% VDD at FF | worst 0.93% VDD at FF | release-r3 (`make shift-ir`) |
+| Chains | 16 within 5% | 823 to 824 | 823 to 824 | release-r3 (`make check-final`) |
+| Scan shift simulation | every chain; no SRAM clock edge in shift | 32 of 32 | 32 of 32, no SRAM clocked in shift; both bad inputs fail | release-r3 (`make scan-sim-final`, `scan-sim-bad`) |
+| Die, outline, aspect, pin order | those of 1.0, at most 29,400 um2 | 195.588 x 150.120 um | the same; `views/qcmp.pins` unchanged | release-r3 (`make check-final`) |
+| Bench, throughput, mutants | 12 of 12 runs; 2.0 cycles per record; the mutant bars | 12 of 12; 2.0; 30 of 30 and 18 of 20 | 12 of 12; 2.0; 30 of 30 and 18 of 20, the two survivors those that `make mutant-proof` proves equivalent | release-r3 |
+| Timing models read at the chip | every port, arc class and clock | all nine pass; largest judged difference 32.5 ps | all nine pass; largest judged difference +38.2 ps (limit 50); `view-check-bad` fails as it must | release-r3 (`make view-check`) |
 
 What has changed, why, what it saved and what it cost is in *Quanzhou-CMP
 release 1.1* (`doc/release.rst`) and the design review (G1 to G9). In short:
@@ -190,21 +195,30 @@ release 1.1* (`doc/release.rst`) and the design review (G1 to G9). In short:
   the test-mode hold targets and moves early port registers later (eco-r8).
 - A fix stage after the ECO mends, by threshold-voltage swaps on the routed
   result and without changing a wire, what the ECO's reroute of every net
-  moved (fix-r1 to fix-r6).
+  moved, and holds the test modes 7 ps over the hold bar (fix-r1 to fix-r7).
 - The floorplan keeps the outline of 1.0, and the port-register rule is
   written once (`flow/hooks/port_registers.tcl`).
 
 | Item | Value |
 | --- | --- |
-| Candidate commit | this commit; layout built at 06516e4 (fix-r6). Later commits leave the build inputs as they are but for `flow/eco_fix.tcl`, whose setup and hold rounds were written as one procedure after signoff-r3; its swap list came out byte for byte equal to fix-r6's on the same database |
-| Whole sign-off run in the work build | **SIGNOFF PASS**, 29 checks passed; not applicable: frozen, antenna, levels, faults, record (signoff-r3, `signoff run signoff/qcmp.toml --record -j 8`, 37 min, which wrote `runs/signoff.csv`) |
-| Own checks and bad-input runs | all pass, and every bad-input run fails as it must (signoff-r3) |
-| Chip-side view check | all nine models pass, largest judged difference +38.2 ps (limit 50); `view-check-bad` fails as it must (signoff-r3) |
-| `make ci` in a fresh clone | passed at 125cd8b (15 min 53 s, run as `.ci/run` with an empty build folder) |
-| Release run in a fresh clone | not made |
+| Commit | 5b3d3a3 |
+| Command | `make -j 8 signoff NUM_CORES=14` (release bars, own checks, views, chip-side view check) |
+| Verdict from a fresh clone with an empty build folder | **SIGNOFF PASS** with the release bars, 29 checks passed; not applicable: lock (the clone's parent folder holds no lock; `signoff lock` in the work tree, whose locked files equal the release commit's, passed, 0 of 14 files changed), frozen, antenna, levels, faults. Every own check passed and every bad-input run failed as it must, `make` exit 0 (run release-r3: 4 h 44 min wall time, 33.3 GB peak memory in use, nothing else on the machine) |
+| Recording run | signoff-r3 on fix-r6 (commit 06516e4), **SIGNOFF PASS**, 29 checks, which wrote `runs/signoff.csv` |
+| `make ci` in a fresh clone | passed at 125cd8b (15 min 53 s, run as `.ci/run` with an empty build folder); later runs of continuous integration are those of each commit |
 | Release notes | *Quanzhou-CMP release 1.1* (`doc/release.rst`) |
 
-Views of the 1.1 layout (fix-r6), as committed:
+To build release 1.1 again, check out its commit in a clone of its own and
+run the release command there with an empty build folder, as for 1.0:
+
+    git clone REPOSITORY qcmp-1.1 && cd qcmp-1.1 && git checkout 5b3d3a3
+    mkdir -p /var/cache/qcmp-1.1 && ln -s /var/cache/qcmp-1.1 build
+    make -j 8 signoff NUM_CORES=14
+
+Commits after 5b3d3a3 add records and documents, and print the path
+report's slack in ps; they change no build input.
+
+Views of release 1.1 (release-r3), as committed and rebuilt:
 
 | View | MD5 |
 | --- | --- |
@@ -215,22 +229,25 @@ Views of the 1.1 layout (fix-r6), as committed:
 | `views/qcmp.pins` | f0d6fedffbfd2e92fbd0fcdbb751b131 (equal to 1.0) |
 | `views/qcmp_chains.txt` | 638092a89c70c40e387e0a8352568afa |
 | `views/qcmp.power_sources.toml` | 54f3d8c3fd20dd1955e978b7c33e86a2 (equal to 1.0) |
-| `views/qcmp_shift_ir.txt` | e127b6055791bb47213d33a6024cf094 |
+| `views/qcmp_shift_ir.txt` | efebcdcc508d42864ada7d2f8801304b (written by release-r3; the copy at 5b3d3a3, from fix-r6, differs in the last digit of four figures) |
 | `views/qcmp_func_ir.txt` | cbb80a5fa8c729c58dbf8f659b418d1b |
-| built netlist `build/qcmp/views/qcmp.v` | 3b9353ebe47c480f6dd48b886faf9bec |
+| built netlist `build/qcmp/views/qcmp.v` | f878ee22c3a67174b703f1176a83c4aa |
+| built GDS `build/qcmp/views/qcmp.gds`, SPEF `qcmp.spef` | differ from build to build only in time stamps and the `*DATE` line |
 
-Known weaknesses of 1.1 so far:
+The abstract and the nine timing models that release-r3 built equal those
+committed (sign-off's rebuilt check, 10 of 10), which fix-r6's layout also
+gave: the 16 cells whose flavour differs change no arc of the models.
 
-- Not released: the release command has not run in a fresh clone, so
-  neither the repeat of each database nor the wall time of a 1.1 build from
-  the RTL is measured. The fix stage was run by hand with the commands of
-  its rule (its four target lists came from the stopped fix-r1 with the
-  same inputs), and its stamp was set after; `make` builds it the same way.
-- Capture hold at SS is +6.2 ps against 1.0's +6.5 ps, on the output port's
-  g3 to g0 paths, whose two cells are already at the slowest flavour; more
-  delay there takes a hold cell and so a reroute (`signoff/pending`).
+Known weaknesses of 1.1:
+
 - The leakage of 1.0 was not kept in its records, and its build is gone, so
-  the leakage target has no measured 1.0 figure beside 1.1's 1.434 mW.
+  the leakage target has no measured 1.0 figure beside 1.1's 1.434 mW. 1.0
+  had 15.6% SLVT cells against 1.1's 12.6%, and the SRAMs, which leak 1.289
+  of the 1.434 mW, are the same, but that is no measurement.
+- The clock tree of 1.1 balances to a target 38 ps later than that of 1.0
+  (route-r7), and the cause was not traced; the clock tree draws 5.28 mW
+  (release-r3's power run), the largest share after the SRAMs, and no step of
+  this job reduced it.
 - The ECO's reroute of every net, the clock tree's too, moves single paths
   by tens of ps (eco-r7, eco-r8), which is why the fix stage exists. An
   incremental reroute of the changed nets did not serve (fix-r1, fix-r2).
@@ -239,21 +256,28 @@ Known weaknesses of 1.1 so far:
 - The recovery in the ECO leaves the fanin of 7,217 test-mode endpoints
   near the margin alone and takes the SLVT share only from 14.8% to 12.6%
   (recover-r1 reached 3.8% without that limit).
+- The SRAM clock gates' enables have +10.8 ps of setup at SS (gate of
+  `u_sram_b1_w3`, from `walk_phase[1]`), against +59.3 ps on the routed
+  database before the ECO: the ECO's recovery took one OA21 on the path
+  from SL to R (+36 ps). Why its session allowed that with a 20 ps margin
+  was not traced. The gate's clock pin sees 249 ps of slew at SS, on a
+  75 ps wire from the g2 feed buffer, which gives it 110 ps of setup time
+  (design review G2).
 - `flow/eco.tcl` sets no dont-use list and frees the HB hold cells before
   its slew repair, which then used an HB1xp67 as a slew buffer on an SRAM
   write-data net (eco-r8); so it was in release 1.0 too. The fix stage reads
   the flow's dont-use list.
 - The ECO and the fix stage each parse the test-mode target lists with
   their own code.
-- The clock tree of 1.1 balances to a target 38 ps later than that of 1.0
-  (route-r7), and the cause was not traced; the clock tree draws 5.48 mW
-  (signoff-r3), and no step of this job reduced it.
-- The SRAM clock gates' enables have +10.8 ps of setup at SS (signoff-r3,
-  gate of `u_sram_b1_w3`, from `walk_phase[1]`), against +45.0 ps on eco-r7;
-  the fall was not traced (design review G2).
 - The ten SRAM clock pins in `shift` are left out of the shift-group skew,
   since the gates hold them shut there; that no SRAM sees an edge in shift
   is shown by the scan shift simulation (design review G9).
+- A mutant that forces an SRAM gate open changes power alone, and no bench
+  output shows it (design review G8); the sign-off draw of 1.1 did not hit
+  one.
+- The weaknesses of 1.0 that concern the views, the SRAM view's typical
+  timing and sign-off's own notes stand for 1.1 too; the ECO crash of
+  route-r4 did not come back in any 1.1 run.
 
 ## Using the repository
 
