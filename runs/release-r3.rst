@@ -121,6 +121,13 @@ Every stage came out equal to the work build's runs byte for byte:
      - f878ee22c3a67174b703f1176a83c4aa
      - the views written from fix-r7's layout in the work build
 
+``runs/release-r3.png`` is ``scripts/layout_picture.tcl`` on release-r3's
+``fix/6_final.odb`` (run by hand after the release, at commit 1ea9f9f); it
+equals ``runs/fix-r6.png`` byte for byte. Sign-off's func timing at SS in
+this run reads +10.8 ps at the worst SRAM gate enable
+(``u_sram_b1_w3/u_gate/u_icg/ENA``, from ``walk_phase[1]``), as in
+signoff-r3.
+
 fix-r7 ran its session by hand in the work build; release-r3 is the first
 run in which ``make`` built the fix stage from its rule in an empty folder,
 and it gave the same swaps and databases.

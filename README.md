@@ -158,9 +158,10 @@ fix-r6 layout, which differs from the released one only in the threshold
 flavour of 16 cells; the release run's record check compared its figures
 with it. The
 targets are those of the job, beside the locked limits, which do not
-change. `runs/fix-r6.png` shows the layout: the fix stage swaps flavours
-within one footprint, so the released layout has the same cells in the same
-places and the same wires.
+change. `runs/release-r3.png` (`scripts/layout_picture.tcl` on
+release-r3's final database) shows the layout; it equals `runs/fix-r6.png`
+byte for byte, since the fix stage swaps flavours within one footprint and
+changes no wire.
 
 | Target of 1.1 | Bar | Release 1.0 (release-r2) | Release 1.1 (release-r3) | Run |
 | --- | --- | --- | --- | --- |
@@ -203,7 +204,7 @@ release 1.1* (`doc/release.rst`) and the design review (G1 to G9). In short:
 | --- | --- |
 | Commit | 5b3d3a3 |
 | Command | `make -j 8 signoff NUM_CORES=14` (release bars, own checks, views, chip-side view check) |
-| Verdict from a fresh clone with an empty build folder | **SIGNOFF PASS** with the release bars, 29 checks passed; not applicable: lock (the clone's parent folder holds no lock; `signoff lock` in the work tree, whose locked files equal the release commit's, passed, 0 of 14 files changed), frozen, antenna, levels, faults. Every own check passed and every bad-input run failed as it must, `make` exit 0 (run release-r3: 4 h 44 min wall time, 33.3 GB peak memory in use, nothing else on the machine) |
+| Verdict from a fresh clone with an empty build folder | **SIGNOFF PASS** with the release bars, 29 checks passed; not applicable: lock (the clone's parent folder holds no lock; `signoff lock` in the work tree, whose locked files equal the release commit's, passed, 0 of 14 files changed), frozen, antenna, levels, faults. Every own check passed and every bad-input run failed as it must, `make` exit 0 (run release-r3: 4 h 44 min wall time, 33.3 GB peak memory in use; beside it only a memory sampler and, in its first 30 minutes, three single-thread path reports) |
 | Recording run | signoff-r3 on fix-r6 (commit 06516e4), **SIGNOFF PASS**, 29 checks, which wrote `runs/signoff.csv` |
 | `make ci` in a fresh clone | passed at 125cd8b (15 min 53 s, run as `.ci/run` with an empty build folder); later runs of continuous integration are those of each commit |
 | Release notes | *Quanzhou-CMP release 1.1* (`doc/release.rst`) |
@@ -215,8 +216,9 @@ run the release command there with an empty build folder, as for 1.0:
     mkdir -p /var/cache/qcmp-1.1 && ln -s /var/cache/qcmp-1.1 build
     make -j 8 signoff NUM_CORES=14
 
-Commits after 5b3d3a3 add records and documents, and print the path
-report's slack in ps; they change no build input.
+Commits after 5b3d3a3 add records and documents, print the path report's
+slack in ps, and list the two open items of 1.1 below as project rows of
+`signoff/pending`, which no check judges; they change no build input.
 
 Views of release 1.1 (release-r3), as committed and rebuilt:
 
@@ -241,13 +243,15 @@ gave: the 16 cells whose flavour differs change no arc of the models.
 Known weaknesses of 1.1:
 
 - The leakage of 1.0 was not kept in its records, and its build is gone, so
-  the leakage target has no measured 1.0 figure beside 1.1's 1.434 mW. 1.0
-  had 15.6% SLVT cells against 1.1's 12.6%, and the SRAMs, which leak 1.289
-  of the 1.434 mW, are the same, but that is no measurement.
+  the leakage target has no measured 1.0 figure beside 1.1's 1.434 mW
+  (release-r3). 1.0 had 15.6% SLVT cells against 1.1's 12.6%, and the
+  SRAMs, which leak 1.289 of the 1.434 mW, are the same, but that is no
+  measurement (`signoff/pending`).
 - The clock tree of 1.1 balances to a target 38 ps later than that of 1.0
   (route-r7), and the cause was not traced; the clock tree draws 5.28 mW
-  (release-r3's power run), the largest share after the SRAMs, and no step of
-  this job reduced it.
+  (release-r3's power run, grouped by `scripts/power_breakdown.py`), the
+  largest share after the SRAMs, and no step of this job reduced it
+  (`signoff/pending`).
 - The ECO's reroute of every net, the clock tree's too, moves single paths
   by tens of ps (eco-r7, eco-r8), which is why the fix stage exists. An
   incremental reroute of the changed nets did not serve (fix-r1, fix-r2).
@@ -256,10 +260,12 @@ Known weaknesses of 1.1:
 - The recovery in the ECO leaves the fanin of 7,217 test-mode endpoints
   near the margin alone and takes the SLVT share only from 14.8% to 12.6%
   (recover-r1 reached 3.8% without that limit).
-- The SRAM clock gates' enables have +10.8 ps of setup at SS (gate of
-  `u_sram_b1_w3`, from `walk_phase[1]`), against +59.3 ps on the routed
-  database before the ECO: the ECO's recovery took one OA21 on the path
-  from SL to R (+36 ps). Why its session allowed that with a 20 ps margin
+- The SRAM clock gates' enables have +10.8 ps of setup at SS (release-r3's
+  sign-off timing, gate of `u_sram_b1_w3`, from `walk_phase[1]`). Path
+  reports on the flow's own extraction (`scripts/report_path.tcl`, run by
+  hand at commit 1ea9f9f) read +59.3 ps on route-r7's routed database,
+  +10.7 on eco-r8's and +10.8 on fix-r6's: the ECO's recovery took one OA21
+  on the path from SL to R (+36 ps). Why its session allowed that with a 20 ps margin
   was not traced. The gate's clock pin sees 249 ps of slew at SS, on a
   75 ps wire from the g2 feed buffer, which gives it 110 ps of setup time
   (design review G2).
