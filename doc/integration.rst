@@ -195,7 +195,7 @@ passes no clock through a clock gate whose test enable is held at 1. The
 ``shift`` model therefore also has setup and hold arcs on ``scan_en``, which
 you must keep static while shifting anyway.
 
-.. list-table:: Arcs of the models (commit 2be5506)
+.. list-table:: Arcs of the models (release 1.1, as committed at 5b3d3a3)
    :header-rows: 1
 
    * - Mode
@@ -254,9 +254,13 @@ Resets
 
 Each reset takes effect at the second rising edge of its clock after the pin
 falls, through its own synchronizer, and clears only its own domain. After
-power-up, assert both. A register write cut short by ``reg_rst_n`` should be
-repeated. *Quanzhou-CMP interface* gives what each domain sees while the
-other is in reset.
+power-up, assert both. A register write cut short by ``reg_rst_n`` may or
+may not have taken effect. Repeat a cut write of a setting or of
+``MBIST_START``. A cut ``START`` has taken effect if ``STATUS`` shows ``BUSY``
+or a port has taken a beat since it was written, and must then not be
+repeated, because the block would run a second job that waits for records
+that went to the first. Repeat it only if neither holds. *Quanzhou-CMP
+interface* gives what each domain sees while the other is in reset.
 
 Power
 -----

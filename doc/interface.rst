@@ -279,7 +279,11 @@ group.
 A put or delete that ends a fold closes the group, so the records after it
 are shadowed. Once a group is closed by a put or delete, every later record of
 the group is shadowed, even one that a tombstone covers. A covered record that
-ends a fold or closes an extent counts as covered. The append join compares
+ends a fold or closes an extent counts as covered. A covered delete, put,
+counter-add or append acts as covered whatever its type: it adds nothing to a
+fold, ends the fold as a put of the sum, and the later records of its group
+count as covered. A covered reserved-type record acts as a reserved-type
+record, so a fold that it ends stays a counter-add. The append join compares
 offset + length without wrapping at 40 bits.
 
 A fold or an extent keeps the key, the sequence number of its first record and
@@ -326,7 +330,8 @@ An entry that breaks an order rule sets ``TOMB_ORDER_ERROR``, and a 513th entry
 sets ``TOMB_OVERFLOW``. The rest of the list is still taken up to
 ``tomb_last``, but nothing is stored from the first faulty entry on, and the
 checker drops nothing for the rest of the job. Only the first fault of a list
-is sure to be flagged. Later entries may set the other flag too.
+is sure to be flagged. Later entries may set the other flag too. A 513th
+entry that also breaks an order rule sets either flag or both.
 ``TOMB_COUNT`` gives the entries stored, and an accepted start clears it. A job
 with ``TOMB_ENABLE`` set takes its list even when ``RUN_MASK`` is 0. Entries stored by an earlier job, or left in the memories by MBIST or
 power-up, are never read.
@@ -335,9 +340,10 @@ A record with key k, sequence number q and stripe s is covered when an entry
 of the list has start <= k < end, stripe s, and a sequence number above q.
 
 The checker walks the list once per job, in step with the ascending keys. The
-cursor starts before the first fragment and enters the next fragment as soon
-as a record's key is at or beyond the end of the current one, even when the
-key lies in the gap before the next fragment. When the cursor enters a
+cursor starts before the first fragment, and the first record of a job enters
+the first fragment. After that the cursor enters the next fragment as soon as
+a record's key is at or beyond the end of the current one, even when the key
+lies in the gap before the next fragment. When the cursor enters a
 fragment it reads the fragment's entries two at a time into a table with one
 slot per stripe. The checker always holds the first two entries of the next
 fragment ahead, so entering a fragment of one or two entries costs no stall.
@@ -365,7 +371,8 @@ A job runs as follows.
    with ``run<i>_last``. A run port may take beats while the tombstone list is
    being loaded, but merging starts only once the list is complete. A run
    whose mask bit is 0 keeps ``run<i>_ready`` at 0. A run that has delivered
-   its last beat keeps ``run<i>_ready`` at 0 for the rest of the job.
+   its last beat keeps ``run<i>_ready`` at 0 for the rest of the job. Every
+   ``run<i>_ready`` is 0 while no job runs.
 5. Take the merged records at the output port. ``out_last`` is 1 on beat 1 of
    the final record of the job.
 6. The job ends when the final beat has been taken, or when every taking-part
@@ -459,7 +466,7 @@ Registers
      - RO
      - 0
      - [9:0] one bit for each memory that failed, bank 0 in [4:0], bank 1 in
-       [9:5]
+       [9:5], cleared when an MBIST start is accepted
    * - 0x10
      - ``CNT_IN``
      - RO
@@ -626,7 +633,10 @@ domain is in reset.
      - 4 ``reg_clk`` cycles (40 ns)
      - the register port handshake
      - the job and every setting are kept. A write cut short by the reset
-       may or may not have taken effect, so you should repeat it.
+       may or may not have taken effect. Repeat a cut write of a setting or
+       of ``MBIST_START``. A cut ``START`` has taken effect if ``STATUS``
+       shows ``BUSY`` or a port has taken a beat since it was written, and
+       must then not be repeated. Repeat it only if neither holds.
 
 The minimum low time of ``rst_n`` covers an acknowledge in flight. Such an
 acknowledge reaches ``reg_clk`` through a two-stage synchronizer, and the
