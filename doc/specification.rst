@@ -287,8 +287,9 @@ Each SRAM wrapper has a clock gate of its own, enabled by the SRAM's chip
 enable (``ce`` and not ``scan_en``), so an SRAM is clocked only in a cycle in
 which it is read or written. The kit's SRAM draws its clock pin energy
 (1.345 pJ) on every edge whether its chip enable is high or not, which at
-1.067 GHz is 2.87 mW for each SRAM, and in the workload the checker accesses
-its memories in about 38% of the cycles. The test enable of these gates is
+1.067 GHz is 2.87 mW for each SRAM. In the workload the checker accesses its
+memories in 38% of the run's cycles, and in 50% of the cycles while every run
+streams. The test enable of these gates is
 tied low, so the SRAM clocks stay stopped in shift. The latch of the gate is
 open while its clock is low, so the chip enable must settle before the rising
 edge at the gate, which is the gate's own delay earlier than the edge at the
@@ -812,7 +813,11 @@ The functional limit is 3% per rail at 1.25 times peak power. The drop of a
 resistive grid is linear in its current, so this is 3% / 1.25 = 2.4% at peak
 power, or 16.8 mV of 0.7 V, the figure that sign-off judges. Peak power is the
 workload run's: every run streaming counter-add chains on colliding keys, with
-each SRAM counted at 3 mW when accessed (30 mW for the ten).
+each SRAM counted at 3 mW when accessed (30 mW for the ten). Sign-off reads
+it from 1,250 ns to 7,000 ns of that run, while every run sends a beat each
+cycle. The reset, the register accesses before the start and the counter
+reads after the job carry no traffic, and the SRAM clocks are gated by their
+enables, so an average over the whole run would be lower.
 
 The shift limit is 3% per rail of the corner's supply. The current is
 static. Every flop and gate that switches in any 1 ns window of the staggered

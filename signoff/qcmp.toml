@@ -40,10 +40,16 @@ built = "build/qcmp/views/qcmp_*.lib"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64_model.sv"]
 
-# workload activity for power and IR
+# Workload activity for power and IR, read while every run streams. The
+# requirements state peak power with all runs streaming, and the run's reset,
+# register accesses and counter reads carry no traffic. In the workload run
+# the runs send their first beats at 1,179.5 ns and the first run its last
+# beat at 7,035.5 ns (scripts/workload_window/run.sh).
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = 1250
+to_ns = 7000
 
 # scan added in the layout
 [[inserted]]
