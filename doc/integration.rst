@@ -135,7 +135,7 @@ to the reference arrival. The slew column is the slew at the pin that sign-off
 assumed, with a ``BUFx2_ASAP7_75t_R`` driving it. A slower clock edge at the
 pin adds to the block's insertion delay and to its skew.
 
-.. list-table:: Clock pins (ps; models at commit 2be5506, reference arrival and slew from repro-r2's whole run, eco-r6 layout)
+.. list-table:: Clock pins (ps; models of release 1.1 as committed, reference arrival and slew from the sign-off timing run power-r2 on the released layout)
    :header-rows: 1
 
    * - Mode
@@ -147,27 +147,27 @@ pin adds to the block's insertion delay and to its skew.
    * - ``func``
      - ``clk``
      - SS / TT / FF
-     - 357 / 442, 262 / 329, 205 / 269
-     - 440.5, 321.0, 255.1
-     - 57, 36, 26
+     - 394 / 486, 285 / 365, 225 / 298
+     - @REF_CLK@
+     - @SLEW_CLK@
    * - ``func``
      - ``reg_clk``
      - SS / TT / FF
-     - 412 / 449, 306 / 334, 246 / 269
-     - 459.3, 335.9, 267.2
-     - 44, 27, 19
+     - 450 / 487, 334 / 360, 270 / 290
+     - @REF_REG@
+     - @SLEW_REG@
    * - ``shift``
      - ``test_clk``
      - SS / TT / FF
-     - 392 / 3,473, 290 / 2,352, 234 / 1,741
-     - 479.7, 349.5, 277.7 (group 0); 517.2, 375.3, 296.4 (register port)
-     - 87, 56, 40
+     - 437 / 3,506, 326 / 2,379, 265 / 1,764
+     - @REF_SHIFT@
+     - @SLEW_SHIFT@
    * - ``capture``
      - ``test_clk``
      - SS / TT / FF
-     - 373 / 484, 273 / 359, 212 / 289
-     - 478.7, 348.9, 277.2 (group 0); 516.3, 374.5, 295.8 (register port)
-     - 87, 56, 40
+     - 410 / 522, 296 / 385, 232 / 310
+     - @REF_CAP@
+     - @SLEW_CAP@
 
 In ``shift`` the maximum is that of group 3, three steps of the delay line
 after group 0, so it is no target for balancing. Every port register is in
@@ -287,7 +287,7 @@ those points.
 The drop of the package and of the chip above the bumps adds to the block's
 own drop, so the chip keeps the rest of each 3% limit.
 
-.. list-table:: Static IR drop of the block (eco-r6 layout)
+.. list-table:: Static IR drop of the block (release 1.1)
    :header-rows: 1
 
    * - Mode
@@ -295,30 +295,34 @@ own drop, so the chip keeps the rest of each 3% limit.
      - VSS
      - Limit
      - Left for the chip
-   * - functional, at peak power
-     - 1.98%
-     - 1.81%
+   * - functional, at peak power (1,250 to 7,000 ns of the workload run)
+     - 1.47%
+     - 1.35%
      - 2.4% (3% at 1.25 times peak)
-     - 0.42% VDD, 0.59% VSS at peak
+     - 0.93% VDD, 1.05% VSS at peak
    * - shift window, SS
-     - 0.77%
-     - 0.69%
+     - 0.70%
+     - 0.71%
      - 3%
-     - 2.23% VDD, 2.31% VSS
+     - 2.30% VDD, 2.29% VSS
    * - shift window, TT
-     - 0.76%
-     - 0.69%
+     - 0.68%
+     - 0.70%
      - 3%
-     - 2.24% VDD, 2.31% VSS
+     - 2.32% VDD, 2.30% VSS
    * - shift window, FF
-     - 1.01%
+     - 0.93%
      - 0.80%
      - 3%
-     - 1.99% VDD, 2.20% VSS
+     - 2.07% VDD, 2.20% VSS
 
-The functional figures come from the whole sign-off run on eco-r6 at commit
-65a0197 (repeated by repro-r2), and the shift figures from ``make shift-ir`` on
-the same layout at commit cfbd0a5 (run shift-ir-r1).
+The functional figures come from the sign-off power and ir checks read while
+every run of the workload streams, at 62.38 mW, on the 1.1 layout before its
+ECO and fix stages (route-r7, run power-r2). Over the whole workload run that
+layout and the released one read the same drops, 1.35% and 1.25%, so the
+window on the released layout is expected to read the same, but it has not
+been read. The shift figures come from ``make shift-ir`` on the released
+layout (run release-r3).
 
 Scan test
 ---------

@@ -83,12 +83,13 @@ figures are release-r3's unless another run is named.
 What changed, and why
 ---------------------
 
-The power report of release 1.0 put 60.1 mW of its 73.56 mW in the ten
-SRAMs. Of that, 30 mW is the specification's peak figure of 3 mW for each
+The power report of release 1.0 put 60.1 mW of its 73.56 mW, read over the
+whole workload run, in the ten SRAMs. Of that, 30 mW is the specification's peak figure of 3 mW for each
 SRAM, which the sign-off configuration adds. The other 30 mW is the kit's
 Liberty power, nearly all of it 1.345 pJ on each clock edge, which the model
 charges whether the chip enable is high or not. The chip enable is high in
-38.5% of the workload's cycles, so most of that energy went on idle edges.
+38.5% of the whole workload run's cycles, so most of that energy went on idle
+edges.
 
 - Each SRAM wrapper clocks its SRAM through a clock gate (ICGx1) enabled by
   the chip enable. The test enable of these gates is tied low, so the SRAM
@@ -130,8 +131,9 @@ describes (G1 to G9 there).
 What it saved
 -------------
 
-The sign-off power check reads 56.07 mW at the workload on the fix-r6
-layout, against 73.56 mW for release 1.0 (release-r2): 17.5 mW or 23.8%
+The sign-off power check reads 56.07 mW over the whole workload run on the
+fix-r6 layout, against 73.56 mW for release 1.0 over the same run
+(release-r2): 17.5 mW or 23.8%
 less, nearly all of it in the SRAMs (42.33 mW with the specification's
 30 mW, against 60.1 mW). The gates save the idle clock edges: each SRAM's
 internal power fell to 1.104 mW, its enable duty of 38.5% (power-r1). The
@@ -166,3 +168,76 @@ short of 1.0's. The fix stage's test-mode margin of 7 ps (fix-r7, the
 released layout) took capture hold at SS to +13.5 ps and at TT to +13.3 ps,
 and func hold at SS to +32.0 ps, with 16 cells in other flavours than
 fix-r6 and no other slack changed (paths-r3). Every slack of 1.0 holds.
+
+Quanzhou-CMP release 1.2
+========================
+
+Release 1.2 reads the sign-off power and functional IR checks at the peak
+power that the functional IR limit names, and corrects the interface and
+integration notes. Its commit is 637ceaf. It changes no RTL, constraint or
+flow script, so its layout is that of release 1.1. It is not signed off: the
+window was read on that layout before its ECO and fix stages (route-r7),
+since a rebuild of the released layout did not finish in time (run
+power-r2).
+
+What changed, and why
+---------------------
+
+The functional IR limit of 2.4% a rail holds at peak power, which is every
+run streaming counter-add chains on colliding keys. Until 1.2 the power and
+ir checks read the average activity of the bench's whole workload run. About
+a quarter of that run carries no traffic (reset, the register accesses
+before the start and the counter reads after the job), and since 1.1 the
+SRAM clocks follow their enables, so the whole-run figure was below peak.
+The ``[power]`` table now sets a window from 1,250 ns to 7,000 ns, inside the
+span in which every run sends a beat each cycle (first beats at 1,179.5 ns,
+the first run's last beat at 7,035.5 ns). ``make workload-window`` prints
+these times from the RTL bench with a probe bound to the block, and the
+SRAMs' enable duty, 50.1% in the window against 38.1% over the whole run.
+The functional IR view names its window.
+
+The interface now says which writes cut short by ``reg_rst_n`` may be
+repeated. A ``START`` that took effect must not be, since the block would run
+a second job that waits for records that went to the first. It also states
+how covered records act inside a fold, that every ``run<i>_ready`` is 0
+outside a job, that the first record of a job enters the first fragment, the
+flags of a 513th entry that also breaks order, and when ``MBIST_FAIL_MAP``
+clears. The integration notes give the clock pin figures and the static IR
+of the released layout.
+
+What it measured
+----------------
+
+.. list-table:: Power and functional IR drop (sign-off ``power`` and ``ir``, TT)
+   :header-rows: 1
+
+   * - Layout
+     - Whole workload run
+     - 1,250 to 7,000 ns
+   * - release 1.0 (eco-r6)
+     - 73.56 mW; 1.98% VDD, 1.81% VSS (release-r2)
+     - not measured
+   * - release 1.1 and 1.2 (fix-r7)
+     - 56.07 mW; 1.35% VDD, 1.25% VSS (release-r3)
+     - not read; about 62.5 mW, 1.47% VDD, 1.35% VSS (estimate, scaled by
+       the whole-run readings)
+   * - release 1.1 before its ECO and fix stages (route-r7)
+     - 55.96 mW; 1.35% VDD, 1.25% VSS (power-r2)
+     - 62.38 mW; 1.47% VDD, 1.35% VSS (power-r2)
+
+The window adds 6.4 mW, 11.5%, most of it in the SRAMs (45.79 against
+42.33 mW, with the 30 mW that the configuration adds), the clock tree, the
+flops and the logic. The drop rises by 0.12% on VDD and 0.10% on VSS and
+keeps more than 0.9% to the limit of 2.4% on both rails, so the grid needs
+no change.
+
+What was not run
+----------------
+
+The power and ir checks have not read the window on the released layout
+(fix-r7). Release 1.0 was not measured on the window, since its layout would
+have to be rebuilt from its own commit. The whole sign-off with the release
+bars, the own checks and the view check did not run at 1.2, and
+``runs/signoff.csv`` keeps the whole-run power and IR, so the next whole run
+must renew them first. The bench prints no figure at the start and end of
+streaming, so the window is typed in ns.

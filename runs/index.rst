@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - power-r2
+     - 637ceaf
+     - sign-off power and ir on route-r7 (rebuilt here through routing, equal to release-r3's), with the window of 1,250 to 7,000 ns and over the whole run: 62.38 mW, 1.47% VDD, 1.35% VSS against 55.96 mW, 1.35%, 1.25%; the released layout's ECO stage did not finish in time
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-r2.rst
    * - release-r3
      - 5b3d3a3
      - release 1.1: make signoff in a fresh clone with an empty build folder, 4 h 44 min, 33.3 GB; SIGNOFF PASS with the release bars (29 checks; lock not applicable in the clone, signoff lock passed in the work tree); own checks, bad-input runs and the view check as they must; databases equal to route-r7, eco-r8 and fix-r7; 56.07 mW

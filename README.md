@@ -21,13 +21,25 @@ same layout.
 are signed off.** Release 1.1 gates the clock of each SRAM with its chip
 enable, which the power report of 1.0 asked for: the kit's SRAM charges its
 clock pin energy on every edge, enabled or not, and the memories are enabled
-in 38.5% of the workload's cycles. It is the first RTL change after the
+in 38.5% of the whole workload run's cycles. It is the first RTL change after the
 freeze at commit 854f7d9, and it keeps the outline and pin order of 1.0. On
-the 1.1 layout the sign-off power check reads 56.07 mW at the workload
-against 73.56 mW for 1.0, and every slack of 1.0 holds. `make signoff` in a
+the 1.1 layout the sign-off power check reads 56.07 mW over the whole
+workload run against 73.56 mW for 1.0 over the same run, and every slack of
+1.0 holds. `make signoff` in a
 fresh clone of 5b3d3a3 with an empty build folder (run release-r3) gave
 **SIGNOFF PASS** with the release bars; the section *Release 1.1* below gives
 the figures and what is open.
+
+Release 1.2 (commit 637ceaf) reads the sign-off power and functional IR
+checks while every run of the workload streams, from 1,250 ns to 7,000 ns of
+the run, which is the peak power that the functional IR limit names. Until
+then they had read the average over the whole run, a quarter of which
+carries no traffic. Release 1.2 keeps the layout of 1.1. On that layout
+before its ECO and fix stages (route-r7), the window gives 62.38 mW and a
+drop of 1.47% on VDD and 1.35% on VSS against the limit of 2.4%, where the
+whole run gives 55.96 mW, 1.35% and 1.25% (run power-r2). The released
+layout itself was not read with the window, and release 1.2 is not signed
+off. The section *Release 1.2* gives the figures and what is open.
 
 ## Targets and measured figures of release 1.0
 
@@ -60,7 +72,7 @@ mutant score and the RTL simulation time differ).
 | Skew, `clk` and each shift group | 80 ps | `clk` 72.9 ps at SS, 56.7 at TT, 55.5 at FF; groups 21.6 to 54.2 ps; `reg_clk` and `test_clk` 12.9 to 13.7 ps | release-r2 (`make skew`), 1146080 |
 | Clock pin slew at TT | 60 ps (sign-off's clocks check) | 48.2 ps | release-r2, 1146080 |
 | Port registers in `func`, from their own mean and from the mean of every register of their clock | 30 ps at every corner | `clk`: 23.0, 16.2 and 16.5 ps from their own mean at SS, TT and FF, and 23.8, 22.8 and 24.4 ps from the mean of every `clk` register (`make skew`, 1,348 registers, late arrivals); sign-off's port_skew items, midway between early and late arrivals, 20.5, 19.7 and 21.2 ps; `reg_clk` 8.2 to 9.3 ps | release-r2, 1146080 |
-| Static IR, functional at peak | 2.4% per rail | 1.98% VDD, 1.81% VSS; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | release-r2, 1146080 |
+| Static IR, functional (limit at peak power) | 2.4% per rail | 1.98% VDD, 1.81% VSS over the whole workload run, the window of 1.0's configuration, which is below peak power; fed under the whole of each 16 um bump pad (at every bar and strap crossing) | release-r2, 1146080 |
 | Static IR, shift, at SS, TT and FF | 3% per rail | worst at FF, where a 1 ns window holds three groups: 1.01% VDD, 0.80% VSS (TT 0.76% and 0.69%, SS 0.77% and 0.69%) | release-r2 (`make shift-ir`), 1146080; shift-ir-r1 |
 | Routing, DRC, LVS | clean | routing, DRC and LVS pass | release-r2, 1146080 |
 | Timing models read at the chip | every port, arc class and clock | all nine pass; largest judged setup difference from the block 32.5 ps (limit 50) | release-r2 (`make view-check`), 1146080; views-r2 |
@@ -165,7 +177,7 @@ changes no wire.
 
 | Target of 1.1 | Bar | Release 1.0 (release-r2) | Release 1.1 (release-r3) | Run |
 | --- | --- | --- | --- | --- |
-| Power at the workload (sign-off `power`) | at most 58.0 mW | 73.56 mW | 56.07 mW (23.8% less) | release-r3 |
+| Power over the whole workload run (sign-off `power`, window of 1.0 and 1.1) | at most 58.0 mW | 73.56 mW | 56.07 mW (23.8% less) | release-r3 |
 | Leakage at the workload | no higher than 1.0 | not kept | 1.434 mW, of which the SRAMs 1.289 | release-r3 (`scripts/power_breakdown.py`) |
 | SLVT share | at most 25% | 15.6% of 66,393 cells | 12.6% of 70,285 cells | release-r3 (`make check-final`) |
 | Setup, `func` at SS (5% OCV, 28 ps) | at least 1.0's +6.0 ps | +6.0 ps | +8.1 ps | release-r3 |
@@ -178,7 +190,7 @@ changes no wire.
 | Skew, shift groups | 80 ps | 21.6 to 54.2 ps | 25.2 to 44.8 ps | release-r3 (`make skew`) |
 | Port registers from their own mean, SS / TT / FF | 30 ps | 23.0 / 16.2 / 16.5 ps | 26.8 / 19.5 / 15.4 ps | release-r3 (`make skew`) |
 | Port registers from the mean of every `clk` register, SS / TT / FF | 30 ps | 23.8 / 22.8 / 24.4 ps | 27.7 / 27.6 / 28.8 ps | release-r3 (`make skew`) |
-| Static IR, `func` at peak | 2.4% a rail | 1.98% VDD / 1.81% VSS | 1.35% VDD / 1.25% VSS | release-r3 |
+| Static IR, `func`, over the whole workload run (limit at peak power) | 2.4% a rail | 1.98% VDD / 1.81% VSS | 1.35% VDD / 1.25% VSS; on route-r7 1.47% / 1.35% while every run streams (release 1.2) | release-r3; power-r2 |
 | Static IR, shift at SS, TT and FF | 3% a rail | worst 1.01% VDD at FF | worst 0.93% VDD at FF | release-r3 (`make shift-ir`) |
 | Chains | 16 within 5% | 823 to 824 | 823 to 824 | release-r3 (`make check-final`) |
 | Scan shift simulation | every chain; no SRAM clock edge in shift | 32 of 32 | 32 of 32, no SRAM clocked in shift; both bad inputs fail | release-r3 (`make scan-sim-final`, `scan-sim-bad`) |
@@ -191,7 +203,7 @@ release 1.1* (`doc/release.rst`) and the design review (G1 to G9). In short:
 
 - Each SRAM is clocked through a clock gate on its chip enable. The kit's
   SRAM charges 1.345 pJ on every clock edge, and the memories are enabled in
-  38.5% of the workload's cycles (power-r1).
+  38.5% of the whole workload run's cycles (power-r1).
 - The ECO stage recovers leakage and size, counts its own clock moves into
   the test-mode hold targets and moves early port registers later (eco-r8).
 - A fix stage after the ECO mends, by threshold-voltage swaps on the routed
@@ -232,7 +244,7 @@ Views of release 1.1 (release-r3), as committed and rebuilt:
 | `views/qcmp_chains.txt` | 638092a89c70c40e387e0a8352568afa |
 | `views/qcmp.power_sources.toml` | 54f3d8c3fd20dd1955e978b7c33e86a2 (equal to 1.0) |
 | `views/qcmp_shift_ir.txt` | efebcdcc508d42864ada7d2f8801304b (written by release-r3; the copy at 5b3d3a3, from fix-r6, differs in the last digit of four figures) |
-| `views/qcmp_func_ir.txt` | cbb80a5fa8c729c58dbf8f659b418d1b |
+| `views/qcmp_func_ir.txt` | cbb80a5fa8c729c58dbf8f659b418d1b (whole run; release 1.2 commits ef93e34e5d69dd7d5edf6e515fadb79e, the window on route-r7, which `make func-ir-view` wrote from power-r2's run) |
 | built netlist `build/qcmp/views/qcmp.v` | f878ee22c3a67174b703f1176a83c4aa |
 | built GDS `build/qcmp/views/qcmp.gds`, SPEF `qcmp.spef` | differ from build to build only in time stamps and the `*DATE` line |
 
@@ -285,6 +297,72 @@ Known weaknesses of 1.1:
   timing and sign-off's own notes stand for 1.1 too; the ECO crash of
   route-r4 did not come back in any 1.1 run.
 
+## Release 1.2
+
+Release 1.2 (commit 637ceaf) changes what the sign-off power and functional
+IR checks read, and the documents. It changes no RTL, constraint or flow
+script, so its layout, netlists and views are those of release 1.1. A
+rebuild at 4da826e in an empty build folder reached routing equal to
+release-r3's byte for byte, but its ECO stage had not finished when the
+session had to land (routing took 2 h 54 min on this machine against
+1 h 23 min in release-r3).
+
+The requirements define peak power as every run streaming counter-add chains
+on colliding keys, and the functional IR limit of 2.4% a rail holds at peak.
+In the bench's workload run the runs send their first beats at 1,179.5 ns
+and the first run its last beat at 7,035.5 ns, and the run ends at
+7,755 ns. Reset, the register accesses before the start and the counter
+reads after the job carry no traffic, and since 1.1 the SRAM clocks follow
+their enables. The `[power]` table of `signoff/qcmp.toml` therefore sets a
+window from 1,250 ns to 7,000 ns, 6,130 of the run's 8,272 cycles, in which
+the SRAMs are enabled in 50.1% of the cycles against 38.1% over the whole run
+(`make workload-window`, on the RTL).
+
+| Figure (sign-off `power` and `ir`, TT) | Whole workload run, the window of 1.0 and 1.1 | 1,250 to 7,000 ns, every run streaming |
+| --- | --- | --- |
+| Release 1.0 (eco-r6 layout) | 73.56 mW; 1.98% VDD, 1.81% VSS (release-r2) | not measured |
+| Release 1.1 and 1.2 (fix-r7 layout) | 56.07 mW; 1.35% VDD, 1.25% VSS (release-r3) | not read; about 62.5 mW, 1.47% VDD, 1.35% VSS by the ratio of the whole-run readings (estimate) |
+| 1.1 before its ECO and fix stages (route-r7) | 55.96 mW; 1.35% VDD, 1.25% VSS (power-r2) | 62.38 mW; 1.47% VDD, 1.35% VSS (power-r2) |
+| Limit | 2.4% a rail at peak power | 2.4% a rail at peak power |
+
+Over the window the SRAMs draw 45.79 mW with the 30 mW that the
+configuration adds (42.33 mW over the whole run), the clock tree 6.03 mW
+(5.27), the flops 4.96 mW (4.02) and the logic 5.10 mW (3.96), by
+`scripts/power_breakdown.py` on route-r7. The drop rises less than the
+power, since the fixed SRAM figure does not change. Both rails keep more
+than 0.9% to the limit, so the grid needs no change.
+
+| Item | Value |
+| --- | --- |
+| Commit | 637ceaf (sign-off window); later commits add documents and records |
+| Layout | release 1.1's (fix-r7); rebuilt here through routing, equal to route-r7 |
+| Checks run at 1.2 | `signoff run signoff/qcmp.toml --only power,ir -D variant=base`, with the window and with the configuration of 4da826e: PASS, 4 of 4 and 2 of 2 items each (power-r2); `--only clocks -D variant=base` for the clock pin figures of *Quanzhou-CMP integration notes*: @VERDICT12T@ |
+| Checks not run at 1.2 | power and ir on the released layout; the whole sign-off with the release bars, the own checks and the view check, whose figures are release-r3's on the released layout |
+| Release notes | *Quanzhou-CMP release 1.2* (`doc/release.rst`) |
+
+Known weaknesses of 1.2:
+
+- The window has not been read on the released layout (fix-r7), only on
+  route-r7 before its ECO and fix stages, and the clock pin reference
+  arrivals and slews of the integration notes and the committed functional
+  IR view (`views/qcmp_func_ir.txt`, which names its layout) come from
+  route-r7 too (`signoff/pending`). The ECO adds 2,887 hold buffers and the fix stage
+  changes flavours, which moved the whole-run power by 0.2%.
+- `runs/signoff.csv` keeps the whole-run power and IR of signoff-r3. The
+  next whole run must renew them on the released layout with `signoff run
+  signoff/qcmp.toml --only power,ir --record`, or its record check fails.
+- Release 1.0 has no power or IR figure on the streaming window. Its build
+  is gone, and its layout must be rebuilt from commit 1146080 in a folder of
+  its own (about 6 hours of one flat run). 1.0 and 1.1 are compared over the
+  whole run, where both were measured.
+- The window is typed in ns, from the times that `make workload-window`
+  prints for the locked bench. The bench prints no figure at the start and
+  end of streaming that the window could name, so a bench whose timing
+  changes needs the window read again.
+- The whole sign-off has not run with the window and the release bars, so
+  release 1.2 is not signed off. Every check but power, ir and record reads
+  nothing that the window changes.
+
 ## Using the repository
 
 The test command, which continuous integration runs through `.ci/run`, is:
@@ -306,6 +384,7 @@ targets:
 | `make cases` | regenerates `tests/cases/*.hex` from the reference model |
 | `make four-state` | Icarus simulation in which no control output may be unknown after reset |
 | `make bench` | the bench on the RTL through sign-off |
+| `make workload-window` | builds the bench with a probe and prints the times of the workload's phases and its SRAM enable duty, from which the sign-off power window is read |
 | `make mutant-proof` | proves the two surviving `qcmp_tomb_check` mutants equivalent to the RTL (SBY, k-induction); `mutant-proof-bad` shows it failing on a mutant that the bench catches |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/qcmp/` |
 | `make cts`, `make route`, `make split`, `make eco`, `make fix` | clock tree with its balancing step, routing and the final report, the clock split on the routed layout with its routing, the timing ECO with its routing, report and GDS, then the fix stage's threshold-voltage swaps on the routed result with its report and GDS |
@@ -344,7 +423,7 @@ here.
 | `tests/cases/` | generated bench vectors and the bad floorplan settings |
 | `constraints/` | one SDC for each mode: `func`, `shift`, `capture` |
 | `flow/` | the flow settings and its Tcl hooks |
-| `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer, the chip-side view check, the path report and slack margin count, the power breakdown of a sign-off power run, the mutant proofs and the layout picture |
+| `scripts/` | the floorplan and SLVT check, the chain view writer, the scan shift simulation, the skew and shift IR checks, the view writer, the chip-side view check, the path report and slack margin count, the power breakdown of a sign-off power run, the workload phase probe, the mutant proofs and the layout picture |
 | `views/` | hand-off views that are text: abstract, timing models, pin order, bump feed points, chains, the IR reports of both modes |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, integration notes, verification, the design review and the release notes |
