@@ -135,7 +135,7 @@ to the reference arrival. The slew column is the slew at the pin that sign-off
 assumed, with a ``BUFx2_ASAP7_75t_R`` driving it. A slower clock edge at the
 pin adds to the block's insertion delay and to its skew.
 
-.. list-table:: Clock pins (ps; models of release 1.1 as committed, reference arrival and slew from the sign-off timing run power-r2 on the released layout)
+.. list-table:: Clock pins (ps; models of release 1.1 as committed; reference arrival and slew from sign-off's clocks check on route-r7, run power-r2)
    :header-rows: 1
 
    * - Mode
@@ -148,26 +148,32 @@ pin adds to the block's insertion delay and to its skew.
      - ``clk``
      - SS / TT / FF
      - 394 / 486, 285 / 365, 225 / 298
-     - @REF_CLK@
-     - @SLEW_CLK@
+     - 481.0, 351.8, 280.5
+     - 57, 37, 26
    * - ``func``
      - ``reg_clk``
      - SS / TT / FF
      - 450 / 487, 334 / 360, 270 / 290
-     - @REF_REG@
-     - @SLEW_REG@
+     - 495.8, 364.0, 290.3
+     - 43, 27, 19
    * - ``shift``
      - ``test_clk``
      - SS / TT / FF
      - 437 / 3,506, 326 / 2,379, 265 / 1,764
-     - @REF_SHIFT@
-     - @SLEW_SHIFT@
+     - 524.7, 383.9, 305.9 (group 0); 553.6, 403.2, 319.3 (register port)
+     - 86, 56, 40
    * - ``capture``
      - ``test_clk``
      - SS / TT / FF
      - 410 / 522, 296 / 385, 232 / 310
-     - @REF_CAP@
-     - @SLEW_CAP@
+     - 523.8, 383.2, 305.4 (group 0); 552.6, 402.4, 318.7 (register port)
+     - 86, 56, 40
+
+The reference arrivals and slews were read on route-r7, the 1.1 layout
+before its ECO and fix stages. The ECO reroutes every net, the clock tree's
+too, and moves early port registers to later leaves, and the fix stage made
+one leaf buffer 12.7 ps later at SS, so the released layout's figures may
+differ. They have not been read.
 
 In ``shift`` the maximum is that of group 3, three steps of the delay line
 after group 0, so it is no target for balancing. Every port register is in

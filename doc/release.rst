@@ -84,8 +84,8 @@ What changed, and why
 ---------------------
 
 The power report of release 1.0 put 60.1 mW of its 73.56 mW, read over the
-whole workload run, in the ten SRAMs. Of that, 30 mW is the specification's peak figure of 3 mW for each
-SRAM, which the sign-off configuration adds. The other 30 mW is the kit's
+whole workload run, in the ten SRAMs. Of that, 30 mW is the specification's
+peak figure of 3 mW for each SRAM, which the sign-off configuration adds. The other 30 mW is the kit's
 Liberty power, nearly all of it 1.345 pJ on each clock edge, which the model
 charges whether the chip enable is high or not. The chip enable is high in
 38.5% of the whole workload run's cycles, so most of that energy went on idle
@@ -133,9 +133,8 @@ What it saved
 
 The sign-off power check reads 56.07 mW over the whole workload run on the
 fix-r6 layout, against 73.56 mW for release 1.0 over the same run
-(release-r2): 17.5 mW or 23.8%
-less, nearly all of it in the SRAMs (42.33 mW with the specification's
-30 mW, against 60.1 mW). The gates save the idle clock edges: each SRAM's
+(release-r2): 17.5 mW or 23.8% less, nearly all of it in the SRAMs
+(42.33 mW with the specification's 30 mW, against 60.1 mW). The gates save the idle clock edges: each SRAM's
 internal power fell to 1.104 mW, its enable duty of 38.5% (power-r1). The
 leakage at the workload is 1.434 mW, of which the SRAMs leak 1.289 mW.
 
@@ -176,9 +175,9 @@ Release 1.2 reads the sign-off power and functional IR checks at the peak
 power that the functional IR limit names, and corrects the interface and
 integration notes. Its commit is 637ceaf. It changes no RTL, constraint or
 flow script, so its layout is that of release 1.1. It is not signed off: the
-window was read on that layout before its ECO and fix stages (route-r7),
-since a rebuild of the released layout did not finish in time (run
-power-r2).
+window was read on that layout before its ECO and fix stages (route-r7).
+A rebuild of the released layout would have taken about 6.5 h on the machine
+at hand and was stopped in the ECO stage (run power-r2).
 
 What changed, and why
 ---------------------
@@ -202,8 +201,9 @@ a second job that waits for records that went to the first. It also states
 how covered records act inside a fold, that every ``run<i>_ready`` is 0
 outside a job, that the first record of a job enters the first fragment, the
 flags of a 513th entry that also breaks order, and when ``MBIST_FAIL_MAP``
-clears. The integration notes give the clock pin figures and the static IR
-of the released layout.
+clears. The integration notes give the insertion delays of the release 1.1
+models, and reference arrivals, pin slews and the functional drop read on
+route-r7.
 
 What it measured
 ----------------
@@ -225,9 +225,9 @@ What it measured
      - 55.96 mW; 1.35% VDD, 1.25% VSS (power-r2)
      - 62.38 mW; 1.47% VDD, 1.35% VSS (power-r2)
 
-The window adds 6.4 mW, 11.5%, most of it in the SRAMs (45.79 against
-42.33 mW, with the 30 mW that the configuration adds), the clock tree, the
-flops and the logic. The drop rises by 0.12% on VDD and 0.10% on VSS and
+The window adds 6.4 mW, 11.5%: 3.46 mW in the SRAMs (45.79 against
+42.33 mW, with the 30 mW that the configuration adds), and the rest in the
+clock tree, the flops and the logic. The drop rises by 0.12% on VDD and 0.10% on VSS and
 keeps more than 0.9% to the limit of 2.4% on both rails, so the grid needs
 no change.
 

@@ -289,11 +289,10 @@ which it is read or written. The kit's SRAM draws its clock pin energy
 (1.345 pJ) on every edge whether its chip enable is high or not, which at
 1.067 GHz is 2.87 mW for each SRAM. In the workload the checker accesses its
 memories in 38% of the run's cycles, and in 50% of the cycles while every run
-streams. The test enable of these gates is
-tied low, so the SRAM clocks stay stopped in shift. The latch of the gate is
-open while its clock is low, so the chip enable must settle before the rising
-edge at the gate, which is the gate's own delay earlier than the edge at the
-SRAM. A chip enable that rises in a cycle gives the edge at the end of that
+streams. The test enable of these gates is tied low, so the SRAM clocks
+stay stopped in shift. The latch of the gate is open while its clock is low,
+so the chip enable must settle before the rising edge at the gate, which is
+the gate's own delay earlier than the edge at the SRAM. A chip enable that rises in a cycle gives the edge at the end of that
 cycle, exactly as an ungated SRAM would sample it.
 
 Every crossing between ``clk`` and ``reg_clk`` is in ``qcmp_regs``. The

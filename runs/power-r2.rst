@@ -47,10 +47,10 @@ rebuilt every stage up to routing from commit 4da826e in an empty build
 folder, each database equal to release-r3's byte for byte
 (``base/4_cts.odb`` b0ce787a0f8f022a5ae5bbea9238e54d and
 ``base/6_final.odb`` e83d9f0ce698177ad1db099dcee3f163, route-r7). Routing
-took 2 h 54 min here, against 1 h 23 min in release-r3, and the ECO stage
-that followed had not finished when the session had to land, so the ECO and
-fix databases of the release were not rebuilt and this run could not read
-them.
+took 2 h 54 min here, against 1 h 23 min in release-r3, so the whole
+rebuild would have taken about 6.5 h. The rebuild was stopped at 21:52 in the
+ECO stage's detailed routing (0th iteration, 30%), so the ECO and fix
+databases of the release were not rebuilt and this run could not read them.
 
 Both checks therefore ran on route-r7, the released layout before its ECO
 and fix stages, with ``-D variant=base``: once with the configuration of
@@ -123,6 +123,43 @@ that ratio, the window on the released layout gives about 62.5 mW, with the
 same drops of about 1.47% and 1.35%. These are estimates, not readings. The
 reading on the released layout stays open in ``signoff/pending``.
 
+Clock pins
+----------
+
+``signoff run signoff/qcmp.toml --only clocks -D variant=base -j 4`` ran on
+the same database for the clock pin table of the integration notes. Its
+timing files give the reference register of each clock (``reference`` rows
+of ``sta.tsv``) and, in the path reports, the slew at each clock pin with
+its ``BUFx2_ASAP7_75t_R`` driver (late values).
+
+.. list-table:: Reference arrival and pin slew on route-r7 (ps, SS / TT / FF)
+   :header-rows: 1
+
+   * - Mode, clock
+     - Reference arrival
+     - Slew at the pin
+   * - ``func``, ``clk``
+     - 481.0 / 351.8 / 280.5
+     - 57 / 37 / 26
+   * - ``func``, ``reg_clk``
+     - 495.8 / 364.0 / 290.3
+     - 43 / 27 / 19
+   * - ``shift``, group 0 and register port
+     - 524.7 / 383.9 / 305.9 and 553.6 / 403.2 / 319.3
+     - 86 / 56 / 40
+   * - ``capture``, group 0 and register port
+     - 523.8 / 383.2 / 305.4 and 552.6 / 402.4 / 318.7
+     - 86 / 56 / 40
+
+Release 1.0's ``clk`` reference arrival at SS was 440.5 ps (repro-r2), so
+route-r7 balances 40.5 ps later, in line with the later balancing target of
+1.1. The pin slews are within 1 ps of 1.0's. The released layout's figures
+were not read: its ECO moves early port registers to later leaves and
+reroutes the clock nets, and its fix stage made one leaf buffer 12.7 ps
+later.
+
+@CLOCKSVERDICT@
+
 The committed functional IR view, ``views/qcmp_func_ir.txt``, was written
 from the window's run with ``make func-ir-view
 FUNC_IR_RUN=/var/cache/qcmp/power-base``. Its header names the window and
@@ -131,7 +168,7 @@ the layout that the run read, ``base/6_final.odb``.
 What was not run
 ----------------
 
-- The power and ir checks on the released layout (above).
+- The power, ir and clocks checks on the released layout (above).
 - Release 1.0 on the window: its layout would have to be rebuilt from
   commit 1146080.
 - ``--record``: ``runs/signoff.csv`` keeps the whole-run figures of

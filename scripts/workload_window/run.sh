@@ -1,7 +1,6 @@
 #!/bin/sh
 # Workload phase times on the RTL
-# Prints the times of the START access and of the first and last beats of each port in the
-# bench's workload run, and the beats in each 250 ns bin, from which the power window is read.
+# Usage: scripts/workload_window/run.sh   (make workload-window)
 set -e
 work=${QCMP_WINDOW_DIR:-build/workload_window}
 mkdir -p "$work"

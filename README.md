@@ -303,15 +303,15 @@ Release 1.2 (commit 637ceaf) changes what the sign-off power and functional
 IR checks read, and the documents. It changes no RTL, constraint or flow
 script, so its layout, netlists and views are those of release 1.1. A
 rebuild at 4da826e in an empty build folder reached routing equal to
-release-r3's byte for byte, but its ECO stage had not finished when the
-session had to land (routing took 2 h 54 min on this machine against
-1 h 23 min in release-r3).
+release-r3's byte for byte, and was then stopped in the ECO stage's detailed
+routing, because the whole rebuild would have taken about 6.5 h on this
+machine (routing 2 h 54 min, against 1 h 23 min in release-r3).
 
 The requirements define peak power as every run streaming counter-add chains
 on colliding keys, and the functional IR limit of 2.4% a rail holds at peak.
 In the bench's workload run the runs send their first beats at 1,179.5 ns
 and the first run its last beat at 7,035.5 ns, and the run ends at
-7,755 ns. Reset, the register accesses before the start and the counter
+7,759.6 ns. Reset, the register accesses before the start and the counter
 reads after the job carry no traffic, and since 1.1 the SRAM clocks follow
 their enables. The `[power]` table of `signoff/qcmp.toml` therefore sets a
 window from 1,250 ns to 7,000 ns, 6,130 of the run's 8,272 cycles, in which
@@ -346,14 +346,14 @@ Known weaknesses of 1.2:
   route-r7 before its ECO and fix stages, and the clock pin reference
   arrivals and slews of the integration notes and the committed functional
   IR view (`views/qcmp_func_ir.txt`, which names its layout) come from
-  route-r7 too (`signoff/pending`). The ECO adds 2,887 hold buffers and the fix stage
-  changes flavours, which moved the whole-run power by 0.2%.
+  route-r7 too (`signoff/pending`). The ECO adds 2,887 hold buffers and
+  the fix stage changes flavours, which moved the whole-run power by 0.2%.
 - `runs/signoff.csv` keeps the whole-run power and IR of signoff-r3. The
   next whole run must renew them on the released layout with `signoff run
   signoff/qcmp.toml --only power,ir --record`, or its record check fails.
 - Release 1.0 has no power or IR figure on the streaming window. Its build
   is gone, and its layout must be rebuilt from commit 1146080 in a folder of
-  its own (about 6 hours of one flat run). 1.0 and 1.1 are compared over the
+  its own (6 h 30 min in release-r2). 1.0 and 1.1 are compared over the
   whole run, where both were measured.
 - The window is typed in ns, from the times that `make workload-window`
   prints for the locked bench. The bench prints no figure at the start and
