@@ -189,8 +189,9 @@ a quarter of that run carries no traffic (reset, the register accesses
 before the start and the counter reads after the job), and since 1.1 the
 SRAM clocks follow their enables, so the whole-run figure was below peak.
 The ``[power]`` table now sets a window from 1,250 ns to 7,000 ns, inside the
-span in which every run sends a beat each cycle (first beats at 1,179.5 ns,
-the first run's last beat at 7,035.5 ns). ``make workload-window`` prints
+span in which every run streams and the runs together send one beat each
+cycle (first beats at 1,179.5 ns, the first run's last beat at 7,035.5 ns).
+``make workload-window`` prints
 these times from the RTL bench with a probe bound to the block, and the
 SRAMs' enable duty, 50.1% in the window against 38.1% over the whole run.
 The functional IR view names its window.

@@ -813,8 +813,8 @@ resistive grid is linear in its current, so this is 3% / 1.25 = 2.4% at peak
 power, or 16.8 mV of 0.7 V, the figure that sign-off judges. Peak power is the
 workload run's: every run streaming counter-add chains on colliding keys, with
 each SRAM counted at 3 mW when accessed (30 mW for the ten). Sign-off reads
-it from 1,250 ns to 7,000 ns of that run, while every run sends a beat each
-cycle. The reset, the register accesses before the start and the counter
+it from 1,250 ns to 7,000 ns of that run, while every run streams and the
+runs together send one beat each cycle. The reset, the register accesses before the start and the counter
 reads after the job carry no traffic, and the SRAM clocks are gated by their
 enables, so an average over the whole run would be lower.
 

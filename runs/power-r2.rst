@@ -158,7 +158,8 @@ were not read: its ECO moves early port registers to later leaves and
 reroutes the clock nets, and its fix stage made one leaf buffer 12.7 ps
 later.
 
-@CLOCKSVERDICT@
+The run printed ``PASS  clocks       33 of 33 items passed, 5557 s`` and
+``SIGNOFF PARTIAL`` (every other check not run).
 
 The committed functional IR view, ``views/qcmp_func_ir.txt``, was written
 from the window's run with ``make func-ir-view

@@ -18,7 +18,9 @@ pins of the run, tombstone and output ports lie. Runs signoff-r1 and release-r2 
 same layout.
 
 **Status: release 1.0 (commit 1146080) and release 1.1 (commit 5b3d3a3)
-are signed off.** Release 1.1 gates the clock of each SRAM with its chip
+are signed off, with the functional power and IR read over the whole
+workload run. Release 1.1's functional IR at peak power (the streaming
+window) has not been read on its released layout.** Release 1.1 gates the clock of each SRAM with its chip
 enable, which the power report of 1.0 asked for: the kit's SRAM charges its
 clock pin energy on every edge, enabled or not, and the memories are enabled
 in 38.5% of the whole workload run's cycles. It is the first RTL change after the
@@ -336,7 +338,7 @@ than 0.9% to the limit, so the grid needs no change.
 | --- | --- |
 | Commit | 637ceaf (sign-off window); later commits add documents and records |
 | Layout | release 1.1's (fix-r7); rebuilt here through routing, equal to route-r7 |
-| Checks run at 1.2 | `signoff run signoff/qcmp.toml --only power,ir -D variant=base`, with the window and with the configuration of 4da826e: PASS, 4 of 4 and 2 of 2 items each (power-r2); `--only clocks -D variant=base` for the clock pin figures of *Quanzhou-CMP integration notes*: @VERDICT12T@ |
+| Checks run at 1.2 | `signoff run signoff/qcmp.toml --only power,ir -D variant=base`, with the window and with the configuration of 4da826e: PASS, 4 of 4 and 2 of 2 items each (power-r2); `--only clocks -D variant=base` for the clock pin figures of *Quanzhou-CMP integration notes*: PASS, 33 of 33 items, 5,557 s (clocks-base, recorded in power-r2) |
 | Checks not run at 1.2 | power and ir on the released layout; the whole sign-off with the release bars, the own checks and the view check, whose figures are release-r3's on the released layout |
 | Release notes | *Quanzhou-CMP release 1.2* (`doc/release.rst`) |
 
