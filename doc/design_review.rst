@@ -165,9 +165,8 @@ those runs.
      - the floorplan-stage IR estimate, ``make check-floorplan``, the
        sign-off ir check
      - passes: while every run of the workload streams, the sign-off ir
-       check gives 1.47% on VDD and 1.35% on VSS (limit 2.4%) on the 1.1
-       layout before its ECO and fix stages (route-r7, power-r2; the
-       released layout was not read with the window), with each bump fed
+       check gives 1.47% on VDD and 1.35% on VSS (limit 2.4%) on the
+       released 1.1 layout (power-r3), with each bump fed
        at every crossing of its pad's bars with the straps. Over the whole
        workload run eco-r6 read 1.98% and 1.81%. Fed at one point a bump, route-r2 read 2.85% and 2.67%. The
        floorplan estimate of the SRAM row alone was 0.83% (place-r8).
@@ -227,9 +226,9 @@ those runs.
        rule passes. Only the 6 VDD and 6 VSS pads of the checkerboard feed
        the grid, each at every crossing of its bars with the straps under it
        (130 VDD and 120 VSS points, since the bump covers the whole pad). On
-       route-r7 the sign-off ir check gives 1.47% on VDD and 1.35% on VSS
-       (limit 2.4%) while every run of the workload streams (power-r2), and
-       on the released layout ``make shift-ir`` at most 0.93% and 0.80% in
+       the released layout the sign-off ir check gives 1.47% on VDD and
+       1.35% on VSS (limit 2.4%) while every run of the workload streams
+       (power-r3), and ``make shift-ir`` at most 0.93% and 0.80% in
        the worst shift window, at FF with its shorter stagger (0.68% and
        0.70% at TT, 0.70% and 0.71% at SS; limit 3%, release-r3). With one point at the centre
        of each pad, route-r2 read 2.85% and 2.67%.

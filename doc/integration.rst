@@ -135,7 +135,7 @@ to the reference arrival. The slew column is the slew at the pin that sign-off
 assumed, with a ``BUFx2_ASAP7_75t_R`` driving it. A slower clock edge at the
 pin adds to the block's insertion delay and to its skew.
 
-.. list-table:: Clock pins (ps; models of release 1.1 as committed; reference arrival and slew from sign-off's clocks check on route-r7, run power-r2)
+.. list-table:: Clock pins (ps; models of release 1.1 as committed; reference arrival and slew from sign-off's clocks check on the released layout, run power-r3)
    :header-rows: 1
 
    * - Mode
@@ -148,32 +148,31 @@ pin adds to the block's insertion delay and to its skew.
      - ``clk``
      - SS / TT / FF
      - 394 / 486, 285 / 365, 225 / 298
-     - 481.0, 351.8, 280.5
+     - 478.2, 349.4, 278.4
      - 57, 37, 26
    * - ``func``
      - ``reg_clk``
      - SS / TT / FF
      - 450 / 487, 334 / 360, 270 / 290
-     - 495.8, 364.0, 290.3
+     - 501.8, 364.7, 291.5
      - 43, 27, 19
    * - ``shift``
      - ``test_clk``
      - SS / TT / FF
      - 437 / 3,506, 326 / 2,379, 265 / 1,764
-     - 524.7, 383.9, 305.9 (group 0); 553.6, 403.2, 319.3 (register port)
-     - 86, 56, 40
+     - 524.1, 383.7, 305.9 (group 0); 559.4, 403.8, 320.4 (register port)
+     - 86, 55, 40
    * - ``capture``
      - ``test_clk``
      - SS / TT / FF
      - 410 / 522, 296 / 385, 232 / 310
-     - 523.8, 383.2, 305.4 (group 0); 552.6, 402.4, 318.7 (register port)
-     - 86, 56, 40
+     - 523.2, 383.0, 305.4 (group 0); 558.4, 403.0, 319.8 (register port)
+     - 86, 55, 40
 
-The reference arrivals and slews were read on route-r7, the 1.1 layout
-before its ECO and fix stages. The ECO reroutes every net, the clock tree's
-too, and moves early port registers to later leaves, and the fix stage made
-one leaf buffer 12.7 ps later at SS, so the released layout's figures may
-differ. They have not been read.
+The reference arrivals include the delay of the driver that sign-off puts on
+the pin (26 ps for ``clk`` and 17 to 19 ps for ``reg_clk`` at SS), which the
+models leave out, so the ``reg_clk`` references lie a few ps above the
+models' maximum.
 
 In ``shift`` the maximum is that of group 3, three steps of the delay line
 after group 0, so it is no target for balancing. Every port register is in
@@ -322,12 +321,9 @@ own drop, so the chip keeps the rest of each 3% limit.
      - 3%
      - 2.07% VDD, 2.20% VSS
 
-The functional figures come from the sign-off power and ir checks read while
-every run of the workload streams, at 62.38 mW, on the 1.1 layout before its
-ECO and fix stages (route-r7, run power-r2). Over the whole workload run that
-layout and the released one read the same drops, 1.35% and 1.25%, so the
-window on the released layout is expected to read the same, but it has not
-been read. The shift figures come from ``make shift-ir`` on the released
+The functional figures come from the sign-off power and ir checks on the
+released layout, read while every run of the workload streams, at 62.52 mW
+(run power-r3). The shift figures come from ``make shift-ir`` on the same
 layout (run release-r3).
 
 Scan test

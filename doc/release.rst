@@ -174,10 +174,9 @@ Quanzhou-CMP release 1.2
 Release 1.2 reads the sign-off power and functional IR checks at the peak
 power that the functional IR limit names, and corrects the interface and
 integration notes. Its commit is 637ceaf. It changes no RTL, constraint or
-flow script, so its layout is that of release 1.1. It is not signed off: the
-window was read on that layout before its ECO and fix stages (route-r7).
-A rebuild of the released layout would have taken about 6.5 h on the machine
-at hand and was stopped in the ECO stage (run power-r2).
+flow script, so its layout is that of release 1.1, rebuilt from 4da826e
+equal to release-r3's byte for byte (runs power-r2 and power-r3). It is not
+signed off, since the whole sign-off has not been run with the window.
 
 What changed, and why
 ---------------------
@@ -191,10 +190,10 @@ SRAM clocks follow their enables, so the whole-run figure was below peak.
 The ``[power]`` table now sets a window from 1,250 ns to 7,000 ns, inside the
 span in which every run streams and the runs together send one beat each
 cycle (first beats at 1,179.5 ns, the first run's last beat at 7,035.5 ns).
-``make workload-window`` prints
-these times from the RTL bench with a probe bound to the block, and the
-SRAMs' enable duty, 50.1% in the window against 38.1% over the whole run.
-The functional IR view names its window.
+``make workload-window`` prints these times from the RTL bench with a probe
+bound to the block, and the SRAMs' enable duty, 50.1% in the window against
+38.1% over the whole run. The functional IR view names its window and its
+layout.
 
 The interface now says which writes cut short by ``reg_rst_n`` may be
 repeated. A ``START`` that took effect must not be, since the block would run
@@ -203,8 +202,8 @@ how covered records act inside a fold, that every ``run<i>_ready`` is 0
 outside a job, that the first record of a job enters the first fragment, the
 flags of a 513th entry that also breaks order, and when ``MBIST_FAIL_MAP``
 clears. The integration notes give the insertion delays of the release 1.1
-models, and reference arrivals, pin slews and the functional drop read on
-route-r7.
+models, and the reference arrivals, pin slews and functional drop of the
+released layout.
 
 What it measured
 ----------------
@@ -220,25 +219,27 @@ What it measured
      - not measured
    * - release 1.1 and 1.2 (fix-r7)
      - 56.07 mW; 1.35% VDD, 1.25% VSS (release-r3)
-     - not read; about 62.5 mW, 1.47% VDD, 1.35% VSS (estimate, scaled by
-       the whole-run readings)
+     - 62.52 mW; 1.47% VDD, 1.35% VSS (power-r3)
    * - release 1.1 before its ECO and fix stages (route-r7)
      - 55.96 mW; 1.35% VDD, 1.25% VSS (power-r2)
      - 62.38 mW; 1.47% VDD, 1.35% VSS (power-r2)
 
-The window adds 6.4 mW, 11.5%: 3.46 mW in the SRAMs (45.79 against
-42.33 mW, with the 30 mW that the configuration adds), and the rest in the
-clock tree, the flops and the logic. The drop rises by 0.12% on VDD and 0.10% on VSS and
-keeps more than 0.9% to the limit of 2.4% on both rails, so the grid needs
-no change.
+On the released layout the window adds 6.45 mW, 11.5%, to the whole-run
+reading. The SRAMs draw 45.79 mW in the window with the 30 mW that the
+configuration adds (42.33 mW over the whole run on route-r7), and the rest
+of the rise is in the clock tree, the flops and the logic. The drop rises
+by 0.12% on VDD and 0.10% on VSS and keeps more than 0.9% to the limit of
+2.4% on both rails, so the grid needs no change. The
+ECO and fix stages move the window's power by 0.14 mW and the worst VDD drop
+by 0.003 mV against route-r7.
 
 What was not run
 ----------------
 
-The power and ir checks have not read the window on the released layout
-(fix-r7). Release 1.0 was not measured on the window, since its layout would
-have to be rebuilt from its own commit. The whole sign-off with the release
-bars, the own checks and the view check did not run at 1.2, and
-``runs/signoff.csv`` keeps the whole-run power and IR, so the next whole run
-must renew them first. The bench prints no figure at the start and end of
-streaming, so the window is typed in ns.
+The whole sign-off with the release bars, the own checks and the view check
+did not run at 1.2. Their figures are release-r3's, on the same layout, and
+of the checks that read the window, power and ir ran and renewed their
+figure in ``runs/signoff.csv``. Release 1.0 was not measured on the window,
+since its layout would have to be rebuilt from its own commit. The bench
+prints no figure at the start and end of streaming, so the window is typed
+in ns.

@@ -25,6 +25,17 @@ figure.
      - Cell area (um2)
      - Placed cells
      - Record
+   * - power-r3
+     - 12c4453
+     - ECO and fix stages rebuilt in power-r2's build folder (3 h 33 min), equal to eco-r8 and fix-r7; sign-off power and ir with the window on the released layout: 62.52 mW, 1.47% VDD, 1.35% VSS, power_mw recorded; clocks check for the integration notes' clock pin table
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - power-r3.rst
    * - power-r2
      - 637ceaf
      - sign-off power and ir on route-r7 (rebuilt here through routing, equal to release-r3's), with the window of 1,250 to 7,000 ns and over the whole run: 62.38 mW, 1.47% VDD, 1.35% VSS against 55.96 mW, 1.35%, 1.25%; the released layout's ECO stage did not finish in time

@@ -8,7 +8,7 @@ qcmp,exceptions,18
 qcmp,hold_slack_ns,0.004906
 qcmp,max_delays_ns,10.9375
 qcmp,period_ns,0.9375
-qcmp,power_mw,56.0688
+qcmp,power_mw,62.5212
 qcmp,setup_slack_ns,0
 qcmp,synth_cells,48371
 qcmp,timed_endpoints,81623

@@ -19,8 +19,7 @@ same layout.
 
 **Status: release 1.0 (commit 1146080) and release 1.1 (commit 5b3d3a3)
 are signed off, with the functional power and IR read over the whole
-workload run. Release 1.1's functional IR at peak power (the streaming
-window) has not been read on its released layout.** Release 1.1 gates the clock of each SRAM with its chip
+workload run.** Release 1.1 gates the clock of each SRAM with its chip
 enable, which the power report of 1.0 asked for: the kit's SRAM charges its
 clock pin energy on every edge, enabled or not, and the memories are enabled
 in 38.5% of the whole workload run's cycles. It is the first RTL change after the
@@ -36,12 +35,12 @@ Release 1.2 (commit 637ceaf) reads the sign-off power and functional IR
 checks while every run of the workload streams, from 1,250 ns to 7,000 ns of
 the run, which is the peak power that the functional IR limit names. Until
 then they had read the average over the whole run, a quarter of which
-carries no traffic. Release 1.2 keeps the layout of 1.1. On that layout
-before its ECO and fix stages (route-r7), the window gives 62.38 mW and a
-drop of 1.47% on VDD and 1.35% on VSS against the limit of 2.4%, where the
-whole run gives 55.96 mW, 1.35% and 1.25% (run power-r2). The released
-layout itself was not read with the window, and release 1.2 is not signed
-off. The section *Release 1.2* gives the figures and what is open.
+carries no traffic. Release 1.2 keeps the layout of 1.1. On that layout the
+window gives 62.52 mW and a drop of 1.47% on VDD and 1.35% on VSS against the
+limit of 2.4%, where the whole run gave 56.07 mW, 1.35% and 1.25% (runs
+power-r3 and release-r3). The whole sign-off has not been run with the
+window, so release 1.2 is not signed off. The section *Release 1.2* gives
+the figures and what is open.
 
 ## Targets and measured figures of release 1.0
 
@@ -192,7 +191,7 @@ changes no wire.
 | Skew, shift groups | 80 ps | 21.6 to 54.2 ps | 25.2 to 44.8 ps | release-r3 (`make skew`) |
 | Port registers from their own mean, SS / TT / FF | 30 ps | 23.0 / 16.2 / 16.5 ps | 26.8 / 19.5 / 15.4 ps | release-r3 (`make skew`) |
 | Port registers from the mean of every `clk` register, SS / TT / FF | 30 ps | 23.8 / 22.8 / 24.4 ps | 27.7 / 27.6 / 28.8 ps | release-r3 (`make skew`) |
-| Static IR, `func`, over the whole workload run (limit at peak power) | 2.4% a rail | 1.98% VDD / 1.81% VSS | 1.35% VDD / 1.25% VSS; on route-r7 1.47% / 1.35% while every run streams (release 1.2) | release-r3; power-r2 |
+| Static IR, `func`, over the whole workload run (limit at peak power) | 2.4% a rail | 1.98% VDD / 1.81% VSS | 1.35% VDD / 1.25% VSS; 1.47% / 1.35% on the same layout while every run streams (release 1.2) | release-r3; power-r3 |
 | Static IR, shift at SS, TT and FF | 3% a rail | worst 1.01% VDD at FF | worst 0.93% VDD at FF | release-r3 (`make shift-ir`) |
 | Chains | 16 within 5% | 823 to 824 | 823 to 824 | release-r3 (`make check-final`) |
 | Scan shift simulation | every chain; no SRAM clock edge in shift | 32 of 32 | 32 of 32, no SRAM clocked in shift; both bad inputs fail | release-r3 (`make scan-sim-final`, `scan-sim-bad`) |
@@ -246,7 +245,7 @@ Views of release 1.1 (release-r3), as committed and rebuilt:
 | `views/qcmp_chains.txt` | 638092a89c70c40e387e0a8352568afa |
 | `views/qcmp.power_sources.toml` | 54f3d8c3fd20dd1955e978b7c33e86a2 (equal to 1.0) |
 | `views/qcmp_shift_ir.txt` | efebcdcc508d42864ada7d2f8801304b (written by release-r3; the copy at 5b3d3a3, from fix-r6, differs in the last digit of four figures) |
-| `views/qcmp_func_ir.txt` | cbb80a5fa8c729c58dbf8f659b418d1b (whole run; release 1.2 commits ef93e34e5d69dd7d5edf6e515fadb79e, the window on route-r7, which `make func-ir-view` wrote from power-r2's run) |
+| `views/qcmp_func_ir.txt` | cbb80a5fa8c729c58dbf8f659b418d1b (whole run; release 1.2 commits c38836c3ca36e0a1cada9b9c051a9c7b, the window on the released layout, which `make func-ir-view` wrote from power-r3's run) |
 | built netlist `build/qcmp/views/qcmp.v` | f878ee22c3a67174b703f1176a83c4aa |
 | built GDS `build/qcmp/views/qcmp.gds`, SPEF `qcmp.spef` | differ from build to build only in time stamps and the `*DATE` line |
 
@@ -303,11 +302,10 @@ Known weaknesses of 1.1:
 
 Release 1.2 (commit 637ceaf) changes what the sign-off power and functional
 IR checks read, and the documents. It changes no RTL, constraint or flow
-script, so its layout, netlists and views are those of release 1.1. A
-rebuild at 4da826e in an empty build folder reached routing equal to
-release-r3's byte for byte, and was then stopped in the ECO stage's detailed
-routing, because the whole rebuild would have taken about 6.5 h on this
-machine (routing 2 h 54 min, against 1 h 23 min in release-r3).
+script, so its layout, netlists and views are those of release 1.1. The
+flow rebuilt every stage from 4da826e in an empty build folder on this
+machine, over two sessions, and each database equals release-r3's byte for
+byte (route-r7, then eco-r8 and fix-r7 in run power-r3).
 
 The requirements define peak power as every run streaming counter-add chains
 on colliding keys, and the functional IR limit of 2.4% a rail holds at peak.
@@ -320,39 +318,34 @@ window from 1,250 ns to 7,000 ns, 6,130 of the run's 8,272 cycles, in which
 the SRAMs are enabled in 50.1% of the cycles against 38.1% over the whole run
 (`make workload-window`, on the RTL).
 
-| Figure (sign-off `power` and `ir`, TT) | Whole workload run, the window of 1.0 and 1.1 | 1,250 to 7,000 ns, every run streaming |
+| Figure (sign-off `power` and `ir`, TT) | Whole workload run | 1,250 to 7,000 ns, every run streaming |
 | --- | --- | --- |
 | Release 1.0 (eco-r6 layout) | 73.56 mW; 1.98% VDD, 1.81% VSS (release-r2) | not measured |
-| Release 1.1 and 1.2 (fix-r7 layout) | 56.07 mW; 1.35% VDD, 1.25% VSS (release-r3) | not read; about 62.5 mW, 1.47% VDD, 1.35% VSS by the ratio of the whole-run readings (estimate) |
+| Release 1.1 and 1.2 (fix-r7 layout) | 56.07 mW; 1.35% VDD, 1.25% VSS (release-r3) | 62.52 mW; 1.47% VDD (10.26 mV), 1.35% VSS (9.47 mV) (power-r3) |
 | 1.1 before its ECO and fix stages (route-r7) | 55.96 mW; 1.35% VDD, 1.25% VSS (power-r2) | 62.38 mW; 1.47% VDD, 1.35% VSS (power-r2) |
 | Limit | 2.4% a rail at peak power | 2.4% a rail at peak power |
 
-Over the window the SRAMs draw 45.79 mW with the 30 mW that the
-configuration adds (42.33 mW over the whole run), the clock tree 6.03 mW
-(5.27), the flops 4.96 mW (4.02) and the logic 5.10 mW (3.96), by
-`scripts/power_breakdown.py` on route-r7. The drop rises less than the
+Over the window on the released layout the SRAMs draw 45.79 mW with the
+30 mW that the configuration adds, the clock tree 6.05 mW, the logic
+5.05 mW, the flops 4.95 mW and the hold delay cells 0.69 mW, by
+`scripts/power_breakdown.py` (power-r3). The drop rises less than the
 power, since the fixed SRAM figure does not change. Both rails keep more
 than 0.9% to the limit, so the grid needs no change.
 
 | Item | Value |
 | --- | --- |
 | Commit | 637ceaf (sign-off window); later commits add documents and records |
-| Layout | release 1.1's (fix-r7); rebuilt here through routing, equal to route-r7 |
-| Checks run at 1.2 | `signoff run signoff/qcmp.toml --only power,ir -D variant=base`, with the window and with the configuration of 4da826e: PASS, 4 of 4 and 2 of 2 items each (power-r2); `--only clocks -D variant=base` for the clock pin figures of *Quanzhou-CMP integration notes*: PASS, 33 of 33 items, 5,557 s (clocks-base, recorded in power-r2) |
-| Checks not run at 1.2 | power and ir on the released layout; the whole sign-off with the release bars, the own checks and the view check, whose figures are release-r3's on the released layout |
+| Layout | release 1.1's (fix-r7), rebuilt here equal to release-r3's |
+| Checks run at 1.2 | `signoff run signoff/qcmp.toml --only power,ir --record` on the released layout: PASS, 4 of 4 and 2 of 2 items, 62.52 mW written to `runs/signoff.csv` (power-r3); `--only clocks` on it for the clock pin figures of *Quanzhou-CMP integration notes*: PASS, 33 of 33 items, 3,028 s (power-r3); the same power, ir and clocks checks on route-r7 (power-r2) |
+| Checks not run at 1.2 | the whole sign-off with the release bars, the own checks and the view check, whose figures are release-r3's on the same layout |
 | Release notes | *Quanzhou-CMP release 1.2* (`doc/release.rst`) |
 
 Known weaknesses of 1.2:
 
-- The window has not been read on the released layout (fix-r7), only on
-  route-r7 before its ECO and fix stages, and the clock pin reference
-  arrivals and slews of the integration notes and the committed functional
-  IR view (`views/qcmp_func_ir.txt`, which names its layout) come from
-  route-r7 too (`signoff/pending`). The ECO adds 2,887 hold buffers and
-  the fix stage changes flavours, which moved the whole-run power by 0.2%.
-- `runs/signoff.csv` keeps the whole-run power and IR of signoff-r3. The
-  next whole run must renew them on the released layout with `signoff run
-  signoff/qcmp.toml --only power,ir --record`, or its record check fails.
+- The whole sign-off has not run with the window and the release bars, so
+  release 1.2 is not signed off. On the byte-equal layout every check but
+  power, ir and record reads nothing that the window changes. Power and ir
+  ran in power-r3, which renewed the power figure that record compares.
 - Release 1.0 has no power or IR figure on the streaming window. Its build
   is gone, and its layout must be rebuilt from commit 1146080 in a folder of
   its own (6 h 30 min in release-r2). 1.0 and 1.1 are compared over the
@@ -361,9 +354,6 @@ Known weaknesses of 1.2:
   prints for the locked bench. The bench prints no figure at the start and
   end of streaming that the window could name, so a bench whose timing
   changes needs the window read again.
-- The whole sign-off has not run with the window and the release bars, so
-  release 1.2 is not signed off. Every check but power, ir and record reads
-  nothing that the window changes.
 
 ## Using the repository
 
