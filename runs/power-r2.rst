@@ -121,7 +121,8 @@ Release-r3 read 56.07 mW and 1.35% and 1.25% over the whole run on the
 released layout, against 55.96 mW and the same drops on route-r7. Scaled by
 that ratio, the window on the released layout gives about 62.5 mW, with the
 same drops of about 1.47% and 1.35%. These are estimates, not readings. The
-reading on the released layout stays open in ``signoff/pending``.
+reading on the released layout stayed open in ``signoff/pending`` until
+run power-r3 read it (62.52 mW, 1.47% VDD, 1.35% VSS).
 
 Clock pins
 ----------
